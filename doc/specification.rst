@@ -254,12 +254,14 @@ when the fill has completed. The fill rules are:
 Select
 ------
 
-One warp is granted a cycle, by a pick over all warps with rotating priority among
-ready warps whose pipe has room in its issue queue. The search starts at the
-warp after the last one granted. The grant clears the winner's ready flop in
-the same cycle, sets the slot named by the clause (if any), moves the warp to
-its next state, and pushes the clause (warp, staging slot) into its pipe's
-issue queue.
+One warp is granted a cycle. Each pipe has its own pick with rotating
+priority among its ready warps, which is made only while the pipe has room in
+its issue queue. A pick's search starts at the warp after the last one granted
+on that pipe. When both pipes have a pick, the grant goes to the pipe that was
+not granted last, so a run of short clauses on one pipe cannot delay a woken
+warp of the other. The grant clears the winner's ready flop in the same
+cycle, sets the slot named by the clause (if any), moves the warp to its next
+state, and pushes the clause (warp, staging slot) into its pipe's issue queue.
 
 Issue
 -----
@@ -294,9 +296,11 @@ Edge   Action
 4      the pipe samples the word
 =====  ===========================================================================
 
-A second warp woken in the same cycle, or another warp granted first, adds
-one edge each. The bound is six. Under load the woken clause waits behind its
-pipe's current work.
+Each warp granted ahead of the woken one adds one edge. Since the grants
+alternate when both pipes have a pick, the first clause woken for an idle pipe
+is granted by edge 3 and reaches the pipe by edge 5, however many warps of the
+other pipe are ready. The bound is six, with at most two warps granted ahead.
+Under load the woken clause waits behind its pipe's current work.
 
 Branch results
 --------------

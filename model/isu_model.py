@@ -206,11 +206,13 @@ class Model:
         self.return_register = []
         self.launch_queue = collections.deque(workload.launches())
         self.draining = set()
-        self.last_grant = WARPS - 1
+        self.last_grant = [WARPS - 1] * PIPES
+        self.last_pipe = PIPES - 1
         self.last_fetch = WARPS - 1
         self.last_lookup = PIPES - 1
         self.counts = collections.Counter()
         self.wakeups = []
+        self.warp_wakeup = {}
         self.measuring = False
 
     def count(self, name, amount=1):
@@ -248,6 +250,7 @@ class Model:
             self.count("constants" if index >= clause.tuples else "tuples")
             if index == 0 and clause.woken is not None and self.measuring:
                 self.wakeups.append(edge - clause.woken)
+                self.warp_wakeup[clause.warp] = edge - clause.woken
             if index == clause.words - 1:
                 warp = clause.warp
                 if clause.set_slot >= 0:
@@ -408,8 +411,12 @@ class Model:
                 mask &= ~self.pipe_mask[pipe]
         granted = None
         if mask:
-            warp = rotate_pick(mask, self.last_grant)
-            self.last_grant = warp
+            # both pipes eligible: the pipe not granted last wins
+            eligible = [mask & self.pipe_mask[pipe] for pipe in range(PIPES)]
+            pipe = 1 - self.last_pipe if eligible[1 - self.last_pipe] else self.last_pipe
+            warp = rotate_pick(eligible[pipe], self.last_grant[pipe])
+            self.last_grant[pipe] = warp
+            self.last_pipe = pipe
             clause = self.staged[warp]
             self.staged[warp] = None
             self.ready &= ~(1 << warp)
@@ -515,15 +522,18 @@ def range_mix(text, **settings):
     return Mix("T %s, C %s" % (tuples, constants or "0"), shapes, **settings)
 
 
-def wakeup_case(config, returns):
+def wakeup_case(config, returns, tuples=4):
     programs = []
     for edge in returns:
+        if edge is None:
+            programs.append([{"tuples": 1, "end": True}])
+            continue
         programs.append([
-            {"tuples": 4, "set": 0, "return_edge": edge, "port": len(programs)},
-            {"tuples": 4, "wait": 1, "end": True, "port": len(programs)},
+            {"tuples": 4, "set": 0, "return_edge": edge, "port": len(programs) % 4},
+            {"tuples": tuples, "wait": 1, "end": True, "port": len(programs) % 4},
         ])
-    model = Model(config, Script(programs)).run(max(returns) + 20)
-    return max(model.wakeups)
+    model = Model(config, Script(programs)).run(max(edge for edge in returns if edge is not None) + 20)
+    return model.warp_wakeup
 
 
 def report(mix, config, cycles, warmup):
@@ -593,9 +603,12 @@ def main():
              config.early_lines, "with the first write" if not config.decode_cycle else "in its own cycle",
              config.eager_threshold))
 
-    lone = wakeup_case(config, [400])
+    # warps bind to pipes 0, 1, 0, 1 in launch order
+    lone = max(wakeup_case(config, [400]).values())
     print("wakeup, lone                %d" % lone)
-    print("wakeup, two in one cycle    %d" % wakeup_case(config, [400, 400]))
+    print("wakeup, two in one cycle    %d" % max(wakeup_case(config, [400, 400]).values()))
+    four = wakeup_case(config, [400, 400, 400, None, 400], tuples=1)
+    print("wakeup, four in one cycle   %d  (the one on pipe 1; three one-tuple clauses on pipe 0)" % four[1])
     print("lone wakeup latency %d edges" % lone)
 
     for text in arguments.mix or ["bench", "4:1", "3:2"]:

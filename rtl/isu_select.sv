@@ -21,146 +21,69 @@ module isu_select #(
   output logic                  grant_end
 );
 
-  localparam int GROUPS = (WARPS + 7) / 8;
-  localparam int SPAN = GROUPS * 8;
-  localparam int GROUP_BITS = $clog2(2 * GROUPS);
+  // one pick per pipe, each with its own pointer
+  logic [1:0][WARPS-1:0]      eligible;
+  logic [WARPS-1:0][5:0]      warp_clause;
+  logic [1:0][WARPS-1:0]      pick;
+  logic [1:0]                 found;
+  logic [1:0][5:0]            pick_clause;
+  logic [1:0]                 taken;
 
-  // requests whose pipe has queue room
-  logic [SPAN-1:0]      request;
-  logic [SPAN-1:0][5:0] clause;
-
-  for (genvar w = 0; w < SPAN; w++) begin : g_request
-    if (w < WARPS) begin : g_warp
-      assign request[w] = ready[w] & room[warp_pipe[w]];
-      assign clause[w] = {clause_end[w], warp_pipe[w], stage_slot[w]};
-    end else begin : g_pad
-      assign request[w] = 1'b0;
-      assign clause[w] = '0;
-    end
+  for (genvar w = 0; w < WARPS; w++) begin : g_warp
+    assign eligible[0][w] = ready[w] & ~warp_pipe[w] & room[0];
+    assign eligible[1][w] = ready[w] & warp_pipe[w] & room[1];
+    assign warp_clause[w] = {clause_end[w], warp_pipe[w], stage_slot[w]};
   end
 
-  // last granted warp
-  logic [5:0] last;
-  logic [2:0] last_group;
-  logic [2:0] last_index;
-
-  assign last_group = last[5:3];
-  assign last_index = last[2:0];
-
-  logic [GROUPS-1:0] group_after;
-  logic [GROUPS-1:0] group_last;
-  logic [7:0]        index_after;
-
-  for (genvar j = 0; j < GROUPS; j++) begin : g_group_decode
-    if (j == 0) begin : g_bottom
-      assign group_after[j] = 1'b0;
-    end else begin : g_above
-      assign group_after[j] = last_group < 3'(j);
-    end
-    assign group_last[j] = last_group == 3'(j);
-  end
-
-  assign index_after[0] = 1'b0;
-
-  for (genvar i = 1; i < 8; i++) begin : g_index_decode
-    assign index_after[i] = last_index < 3'(i);
-  end
-
-  // first level, each group of eight
-  logic [GROUPS-1:0][7:0] first_all;
-  logic [GROUPS-1:0][7:0] first_upper;
-  logic [GROUPS-1:0][2:0] index_all;
-  logic [GROUPS-1:0][2:0] index_upper;
-  logic [GROUPS-1:0]      any_all;
-  logic [GROUPS-1:0]      any_upper;
-  logic [GROUPS-1:0]      after;
-  logic [GROUPS-1:0][7:0] member;
-  logic [GROUPS-1:0][2:0] member_index;
-  logic [GROUPS-1:0][5:0] clause_pick;
-
-  for (genvar j = 0; j < GROUPS; j++) begin : g_group
-    isu_find_first #(
-      .WIDTH (8)
-    ) u_all (
-      .request (request[8*j +: 8]),
-      .first   (first_all[j]),
-      .index   (index_all[j]),
-      .found   (any_all[j])
-    );
-
-    isu_find_first #(
-      .WIDTH (8)
-    ) u_upper (
-      .request (request[8*j +: 8] & index_after),
-      .first   (first_upper[j]),
-      .index   (index_upper[j]),
-      .found   (any_upper[j])
-    );
-
-    // The pointer's group wins from above the pointer whenever it has a request there, which lets the member be
-    // chosen before the group.
-    logic upper_pick;
-
-    assign upper_pick = group_last[j] & any_upper[j];
-    assign after[j] = (group_after[j] & any_all[j]) | upper_pick;
-    assign member[j] = upper_pick ? first_upper[j] : first_all[j];
-    assign member_index[j] = upper_pick ? index_upper[j] : index_all[j];
-
-    // candidate clause, ahead of the group choice
-    always_comb begin
-      clause_pick[j] = '0;
-      for (int i = 0; i < 8; i++) begin
-        clause_pick[j] = clause_pick[j] | ({6{member[j][i]}} & clause[8*j + i]);
-      end
-    end
-  end
-
-  // second level, groups after the pointer first
-  logic [2*GROUPS-1:0]   group_first;
-  logic [GROUP_BITS-1:0] group_index;
-  logic [GROUPS-1:0]     group_grant;
-
-  isu_find_first #(
-    .WIDTH (2 * GROUPS)
-  ) u_group (
-    .request ({any_all, after}),
-    .first   (group_first),
-    .index   (group_index),
-    .found   (grant_valid)
+  isu_pick #(
+    .WARPS (WARPS)
+  ) u_pick0 (
+    .clk         (clk),
+    .reset       (reset),
+    .eligible    (eligible[0]),
+    .warp_clause (warp_clause),
+    .taken       (taken[0]),
+    .pick        (pick[0]),
+    .found       (found[0]),
+    .pick_clause (pick_clause[0])
   );
 
-  assign group_grant = group_first[GROUPS-1:0] | group_first[2*GROUPS-1:GROUPS];
+  isu_pick #(
+    .WARPS (WARPS)
+  ) u_pick1 (
+    .clk         (clk),
+    .reset       (reset),
+    .eligible    (eligible[1]),
+    .warp_clause (warp_clause),
+    .taken       (taken[1]),
+    .pick        (pick[1]),
+    .found       (found[1]),
+    .pick_clause (pick_clause[1])
+  );
 
-  for (genvar w = 0; w < WARPS; w++) begin : g_grant
-    assign grant[w] = group_grant[w / 8] & member[w / 8][w % 8];
+  // When both pipes have an eligible warp the grant goes to the pipe not granted last, so a
+  // run of short clauses on one pipe cannot hold a woken warp of the other past its wakeup bound.
+  logic last_pipe_q;
+
+  assign taken[0] = found[0] & (~found[1] | last_pipe_q);
+  assign taken[1] = found[1] & (~found[0] | ~last_pipe_q);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_pipe_q <= 1'b1;
+    end else if (grant_valid) begin
+      last_pipe_q <= taken[1];
+    end
   end
 
   // granted clause and warp
   logic [5:0] clause_grant;
-  logic [2:0] grant_index;
-  logic [2:0] grant_group;
 
-  always_comb begin
-    clause_grant = '0;
-    grant_index = '0;
-    for (int j = 0; j < GROUPS; j++) begin
-      clause_grant = clause_grant | ({6{group_grant[j]}} & clause_pick[j]);
-      grant_index = grant_index | ({3{group_grant[j]}} & member_index[j]);
-    end
-  end
-
-  assign grant_group = 3'((group_index >= GROUP_BITS'(GROUPS)) ? group_index - GROUP_BITS'(GROUPS) : group_index);
+  assign grant = ({WARPS{taken[0]}} & pick[0]) | ({WARPS{taken[1]}} & pick[1]);
+  assign grant_valid = found[0] | found[1];
+  assign clause_grant = taken[1] ? pick_clause[1] : pick_clause[0];
   assign grant_end = clause_grant[5];
   assign grant_pipe = clause_grant[4];
   assign grant_slot = clause_grant[3:0];
-
-  // The search restarts after the winner, and at warp 0 after reset.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      last <= 6'(WARPS - 1);
-    end else if (grant_valid) begin
-      last <= {grant_group, grant_index};
-    end
-  end
 
 endmodule

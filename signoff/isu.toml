@@ -2,10 +2,14 @@ include = "signoff/isu.limits.toml"
 design = "design.json"
 patience = 4
 
+# flow run folder under build/
+[vars]
+run = "isu"
+
 [files]
-synth = "build/isu/1_synth.v"
-odb = "build/isu/6_final.odb"
-gds = "build/isu/6_final.gds"
+synth = "build/$run/1_synth.v"
+odb = "build/$run/6_final.odb"
+gds = "build/$run/6_final.gds"
 
 # seven-layer stack derived from the kit at build time by scripts/make_platform.py
 [platform]
