@@ -82,6 +82,11 @@ set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$clk_arrival -max $scan_budget [concat $clk_scan_inputs [get_ports scan_en]]
 set_input_delay {*}$clk_arrival -min 0 [concat $clk_scan_inputs [get_ports scan_en]]
+if {$mode eq "flow"} {
+    # The flow times scan_en at the functional period only so that hold repair sees the shift paths.
+    # Its setup belongs to the shift mode, so here it leaves at the clock edge.
+    set_input_delay {*}$clk_arrival -max 0 [get_ports scan_en]
+}
 set_output_delay {*}$clk_arrival -max $scan_budget $clk_scan_outputs
 set_output_delay {*}$clk_arrival -min 0 $clk_scan_outputs
 set_input_delay {*}$ring_arrival -max 4000 [get_ports {scan_in[7]}]
@@ -92,21 +97,28 @@ set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[7]}]
 # resets
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+
 # rst_n reaches only the first stage of its two-flop synchronizer, which sits at the south pin
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
+
 # the reset pin has no phase to clk, and the second synchronizer stage takes any late or early change
 set_false_path -hold -from [get_ports rst_n]
+
 # ring_rst_n reaches only the first stage of its two-flop synchronizer, which sits at the north pin
 set_max_delay 500 -ignore_clock_latency -from [get_ports ring_rst_n]
+
 # the reset pin has no phase to ring_clk, and the second synchronizer stage takes any late or early change
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # crossings between clk and ring_clk
-# the ring handshake toggles and the data that they qualify are held for several cycles, so one main period bounds the skew between bits
+# the ring handshake levels and the data that they qualify are held for several cycles, so one main period bounds the skew between bits
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+
 # the same bound from the ring node into the main domain
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+
 # the two clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
 # the same for the ring node into the main domain
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
