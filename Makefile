@@ -13,6 +13,7 @@ OPENROAD_PYTHON = openroad -no_splash -no_init -python
 PLATFORM_DIR = build/platform/asap7_m7
 
 design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))')
+config_value = $(shell sed -n 's/^export $(1) *?*= *//p' flow/config.mk)
 RTL_FILES = $(wildcard $(call design_field,files))
 RTL_INCLUDES = $(call design_field,inc)
 
@@ -34,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_INCLUDE_DIRS="$(addprefix $(CURDIR)/,$(RTL_INCLUDES))" \
 	SDC_FILE=$(CURDIR)/constraints/isu.sdc
 
-.PHONY: platform synth floorplan pdn place cts route final check scan clean model bench test
+.PHONY: platform synth floorplan pdn place cts route eco final check scan signoff sram_views clean model bench test
 
 # stage inputs are compared by content, so a fresh checkout redoes only the stages whose inputs changed
 STAMPS = $(BUILD)/stamps
@@ -46,8 +47,9 @@ PLACE_INPUTS = flow/open.tcl flow/place.tcl $(wildcard flow/scan.tcl)
 REPORT_INPUTS = flow/report_place.tcl scripts/check_floorplan.py flow/config.mk
 CTS_INPUTS = flow/open.tcl flow/cts.tcl scripts/clock_report.tcl constraints/isu.sdc
 ROUTE_INPUTS = flow/open.tcl flow/route.tcl constraints/isu.sdc
+ECO_INPUTS = flow/open.tcl flow/eco.tcl constraints/isu.sdc
 FINAL_INPUTS = flow/open.tcl flow/finish.tcl scripts/clock_report.tcl scripts/check_stack.py constraints/isu.sdc
-STAGES = PLATFORM SYNTH FLOORPLAN PDN PLACE REPORT CTS ROUTE FINAL
+STAGES = PLATFORM SYNTH FLOORPLAN PDN PLACE REPORT CTS ROUTE ECO FINAL
 $(foreach stage,$(STAGES),$(shell $(PYTHON) scripts/stamp.py $(STAMPS)/$(stage).sha $($(stage)_INPUTS)))
 
 platform: $(PLATFORM_DIR)/config.mk
@@ -95,11 +97,17 @@ route: $(BUILD)/6_route.odb
 $(BUILD)/6_route.odb: $(BUILD)/5_cts.odb $(STAMPS)/ROUTE.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=6_route
 
+# repair on extracted parasitics, rerouting only the nets that it touches
+eco: $(BUILD)/6_eco.odb
+
+$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb $(STAMPS)/ECO.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+
 PYTHON_EXE ?= python3
 
 final: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.gds: $(BUILD)/6_route.odb $(STAMPS)/FINAL.sha
+$(BUILD)/6_final.gds: $(BUILD)/6_eco.odb $(STAMPS)/FINAL.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish.tcl RUN_LOG_NAME_STEM=6_final
 	$(ORFS) do-gds GDS_ALLOW_EMPTY="fake.*"
 	$(PYTHON_EXE) scripts/check_stack.py $@
@@ -109,17 +117,40 @@ scan: $(BUILD)/4_place.odb
 	DATABASE=$(BUILD)/4_place.odb NETLIST=$(BUILD)/4_place.v openroad -no_splash -exit flow/write_netlist.tcl
 	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/4_place.v --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift
 
+# whole sign-off, then the project's own checks on the final design; every step runs, and any failure fails the target
+signoff: $(BUILD)/6_final.gds $(SRAM_VIEWS)
+	status=0; \
+	signoff run signoff/isu.toml -D run=$(RUN) --out build/signoff/$(RUN) || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(BUILD)/6_final.odb --scan || status=1; \
+	DATABASE=$(BUILD)/6_final.odb M6_TRACK_SHARE_MAX=$(call config_value,M6_TRACK_SHARE_MAX) M7_TRACK_SHARE_MAX=$(call config_value,M7_TRACK_SHARE_MAX) \
+		openroad -no_splash -exit scripts/track_share.tcl || status=1; \
+	$(PYTHON_EXE) scripts/check_stack.py $(BUILD)/6_final.gds || status=1; \
+	$(PYTHON) scripts/report_synth.py $(BUILD)/6_final.v || status=1; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/scan_chains.txt \
+		--work $(BUILD)/scan_shift_final || status=1; \
+	$(PYTHON) scripts/reset_check.py --work $(BUILD)/reset_check || status=1; \
+	sed -n '/^clock /,/^$$/p' $(BUILD)/reports/6_final.rpt; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
+
+# SRAM timing views for sign-off, without the generator's placeholder power
+SRAM_VIEWS = $(foreach sram,fakeram_256x128 fakeram7_64x28 fakeregfile_128x64,build/views/sram/$(sram).lib)
+
+sram_views: $(SRAM_VIEWS)
+
+$(SRAM_VIEWS) &: scripts/sram_views.py
+	$(PYTHON) scripts/sram_views.py --out build/views/sram
 
 # reference model and function
 model:
 	$(PYTHON) model/isu_model.py
 
-bench:
+bench: $(SRAM_VIEWS)
 	signoff run signoff/isu.toml --only lock,design,bench --out build/signoff/bench
 
-test:
+test: $(SRAM_VIEWS)
 	signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # four-state reset check of the control outputs

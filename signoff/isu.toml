@@ -24,16 +24,21 @@ sdc = ["constraints/isu.sdc"]
 name = "shift"
 sdc = ["constraints/isu.sdc"]
 
+# The kit's SRAM views carry the generator's placeholder power (a 64x28 read 2.6 mW at 900 MHz), which
+# sign-off adds to the specification's estimates. The copies from scripts/sram_views.py drop it and keep every arc.
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "build/views/sram/fakeram_256x128.lib", typical = "build/views/sram/fakeram_256x128.lib", fast = "build/views/sram/fakeram_256x128.lib" }
 model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
+lib = { slow = "build/views/sram/fakeram7_64x28.lib", typical = "build/views/sram/fakeram7_64x28.lib", fast = "build/views/sram/fakeram7_64x28.lib" }
 model = ["sim/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { slow = "build/views/sram/fakeregfile_128x64.lib", typical = "build/views/sram/fakeregfile_128x64.lib", fast = "build/views/sram/fakeregfile_128x64.lib" }
 model = ["sim/fakeregfile_128x64.sv"]
 
 [[inserted]]
