@@ -111,15 +111,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # setup and hold repair at both corners
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization $::env(CORE_UTILIZATION_MAX)
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization $::env(CORE_UTILIZATION_MAX)
 
 # hold repair in two rounds, the second after legalization has moved clock and hold buffers
 # the delay cells are freed for hold alone; the platform's *xp* pattern bars them as weak drivers
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_utilization $::env(CORE_UTILIZATION_MAX)
+repair_timing -hold -hold_margin 10 -max_utilization $::env(CORE_UTILIZATION_MAX)
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5 -max_utilization $::env(CORE_UTILIZATION_MAX)
+repair_timing -hold -hold_margin 10 -max_utilization $::env(CORE_UTILIZATION_MAX)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # detailed placement

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
-load_stage 6_route.odb
+load_stage 6_eco.odb
 
 # database, DEF and netlist, written ahead of extraction, which drops the router's patches
 global_connect

@@ -27,19 +27,26 @@ foreach scene {slow fast} {
 }
 utl::teeFileEnd
 
-# hold repair on the global routes, which move the clock arrivals by some picoseconds
+# slew, setup and hold repair on the global routes
+# The first pass left 35 slew misses and -22.6 ps of setup after extraction, and the 5 ps hold margin was
+# used up between estimated and extracted parasitics, so both margins are wider here.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization $::env(CORE_UTILIZATION_MAX)
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization $::env(CORE_UTILIZATION_MAX)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_utilization $::env(CORE_UTILIZATION_MAX)
+repair_timing -hold -hold_margin 15 -max_utilization $::env(CORE_UTILIZATION_MAX)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 utl::teeFileAppendBegin $::env(REPORTS_DIR)/6_route_global.rpt
 foreach scene {slow fast} {
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -format end
     report_checks -path_delay min -scenes $scene -group_path_count 5 -format end
 }
+report_check_types -max_slew -max_capacitance -violators
 utl::teeFileEnd
+write_db $::env(RESULTS_DIR)/6_global_route.odb
 
 # fill ahead of detailed routing
 # the decap cells carry M1 inside their outline, so the router has to see them
