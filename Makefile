@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_INCLUDE_DIRS="$(addprefix $(CURDIR)/,$(RTL_INCLUDES))" \
 	SDC_FILE=$(CURDIR)/constraints/isu.sdc
 
-.PHONY: platform synth floorplan pdn place cts route eco final check scan signoff sram_views clean model bench test
+.PHONY: platform synth floorplan pdn place cts route eco final views check scan signoff sram_views clean model bench test
 
 # stage inputs are compared by content, so a fresh checkout redoes only the stages whose inputs changed
 STAMPS = $(BUILD)/stamps
@@ -111,6 +111,18 @@ $(BUILD)/6_final.gds: $(BUILD)/6_eco.odb $(STAMPS)/FINAL.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish.tcl RUN_LOG_NAME_STEM=6_final
 	$(ORFS) do-gds GDS_ALLOW_EMPTY="fake.*"
 	$(PYTHON_EXE) scripts/check_stack.py $@
+
+# hand-off views: abstract, timing models a corner a session, netlist, parasitics, constraints and layout
+views: $(BUILD)/views/isu.lef
+
+$(BUILD)/views/isu.lef: $(BUILD)/6_final.gds flow/views.tcl
+	rm -rf $(BUILD)/views
+	SIGNOFF_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow VIEW_CORNER=slow
+	SIGNOFF_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast VIEW_CORNER=fast
+	cp $(BUILD)/6_final.gds $(BUILD)/views/isu.gds
+	cp $(BUILD)/6_final.v $(BUILD)/views/isu.v
+	cp $(BUILD)/6_final.spef $(BUILD)/views/isu.spef
+	cp constraints/isu.sdc $(BUILD)/views/isu.sdc
 
 # scan shift through every chain of the placed netlist
 scan: $(BUILD)/4_place.odb
