@@ -231,7 +231,7 @@ closer than w/2 + 0.072 um + half a minimum wire to the strap's centre:
 The supply is fed on the M7 straps at points of a 30 um lattice. The VDD
 straps stand at x = 1.8 + 10k um and the VSS straps at x = 3.2 + 10k um
 (k = 0 to 18), so every third strap of each net lies on the lattice. The feed
-points are at x = 1.8 + 30i (VDD) or 3.2 + 30i (VSS) and y = 1.8 + 30j, with
+points are at x = 1.8 + 30i (VDD) or 3.2 + 30i (VSS) and y = 5 + 30j, with
 i = 0 to 6 and j = 0 to 5, 42 points a net.
 
 The drop is judged at the typical corner against 3% of each rail. The figures
@@ -254,6 +254,16 @@ drop from M5 to the cell rails                        about 1.5 mV
 The mesh figure comes from a resistor model of the straps, with the layer
 resistances of the platform's RC setup and the 42 feed points. It leaves about
 two thirds of the limit for hot spots around the macros.
+
+The kit's SRAM Liberty views carry placeholder internal power from their
+generator, 2.6 mW for a 64x28 macro at 900 MHz and 5 mW for a 128x64, and
+sign-off adds the specification's estimate to whatever a view states. Sign-off
+therefore reads copies of the views with the internal power and leakage
+removed (``scripts/sram_views.py``), so that each SRAM counts at its estimate
+alone. Every timing arc is kept. With the kit's views the first routed design
+read 4.3% (VDD) and 4.5% (VSS) of drop at the north macros, of which the
+SRAMs drew 71 of 89 mW. With the estimates alone the same grid read 1.35% and
+2.45% in the same solver (run record Second pass).
 
 Clocks
 ------
@@ -412,3 +422,31 @@ and the chains are reordered by placement after global placement. In mode
 ``shift`` both clocks run at 100 MHz with ``scan_en`` at 1 and the clock
 gates open. Shift hold is repaired in the flow, where ``scan_en`` is left free,
 and checked at sign-off in mode ``shift`` (Humanes-ISU design review, R12).
+
+Implementation flow
+-------------------
+
+Synthesis runs in OpenROAD-flow-scripts at the slow corner. The project's own
+stages follow, each saving a database:
+
+==========  ==============================================================
+Stage       Work
+==========  ==============================================================
+floorplan   outline, macros, pins, keep-out, taps, scan flop swap
+pdn         grid as above, track share of the M6 and M7 straps
+place       global placement, chain stitching by location, detailed
+            placement
+cts         SRAM clock pins off the net, tree on M5 wires, pins hung on the
+            register tree, design and setup repair, hold repair at 10 ps
+route       global route, design and setup repair at 15 ps, hold repair at
+            15 ps, fill, detailed route
+eco         OpenRCX extraction, setup repair by threshold-voltage swaps only
+final       database, netlist, SPEF, clock report, GDS and stack check
+views       abstract LEF, a timing model a corner, netlist, SPEF, SDC, GDS
+==========  ==============================================================
+
+The ECO stage changes no outline and no pin, so the routing stands as it is.
+Hold buffers are placed in the route stage, because a detailed route after a
+buffered ECO started over on the whole design. Each timing model is written in
+a session of its own with only its corner loaded, and with the port drivers
+left out, so that the clock port's driver is not counted into every arc.
