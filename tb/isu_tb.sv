@@ -2189,6 +2189,15 @@ module isu_tb;
     int b;
     int pointer;
     int base;
+    int p_single;
+    int p_park;
+    int crowd;
+    int group [10];
+    int woken_edge [10];
+    int lone;
+    int lone_port;
+    int port;
+    string text;
     watchdog_cycles = 60000;
     start_bench();
     l2_timing(8, 12, 0, 0, 100);
@@ -2256,8 +2265,8 @@ module isu_tb;
     end
     wait_quiet(4000, "double wakeup");
 
-    // a warp of the other pipe, woken a cycle earlier, still waits for the select when the woken warp is ready;
-    // a lone grant of warp 4 just before sets the rotation so that warp 1 goes first and warp 3 then wins over warp 0
+    // Warp 3 of the other pipe is woken in the same cycle as warp 0 and granted first, because warp 4 took the
+    // last grant on the pipe of warp 0.
     base = assigned_order.size();
     launch(p_wake);
     launch(p_wake);
@@ -2269,7 +2278,8 @@ module isu_tb;
     b = assigned_order[base + 1];
     other = assigned_order[base + 3];
     pointer = assigned_order[base + 4];
-    if (a != 0 || b != 1 || other != 3 || pointer != 4 || warp_pipe[a] != 0 || warp_pipe[b] != 1 || warp_pipe[other] != 1) begin
+    if (a != 0 || b != 1 || other != 3 || pointer != 4 || warp_pipe[a] != 0 || warp_pipe[b] != 1 || warp_pipe[other] != 1
+        || warp_pipe[pointer] != 0) begin
       report("bench: warps not numbered and bound as planned");
     end
     wait_until_clauses(a, 1, 4000, "competing wakeup");
@@ -2278,10 +2288,10 @@ module isu_tb;
     wait_until_clauses(pointer, 1, 4000, "competing wakeup");
     for (int round = 0; round < 2; round++) begin
       clocks(300);
-      sample_edge = cycle + 14;
-      send_held(pointer, round, sample_edge - 10, PORT_ATTR);
-      send_held(b, round, sample_edge - 1, PORT_LS);
-      send_held(other, round, sample_edge - 1, PORT_TEX);
+      sample_edge = cycle + 50;
+      send_held(b, round, sample_edge - 45, PORT_LS);
+      send_held(pointer, round, sample_edge - 40, PORT_ATTR);
+      send_held(other, round, sample_edge, PORT_TEX);
       send_held(a, round, sample_edge, PORT_VAR);
       wait_until_starts(a, round + 2, 2000, "competing wakeup");
       latency = warp_first_edge[a] - sample_edge;
@@ -2296,6 +2306,75 @@ module isu_tb;
       wait_until_clauses(pointer, round + 2, 4000, "competing wakeup");
     end
     wait_quiet(6000, "competing wakeup");
+
+    // four returns at one edge for three pipe 0 warps and the pipe 1 warp granted last, then the same with
+    // two more pipe 0 warps woken a cycle before or after the four
+    p_single = new_program(16'h0000, 28'h0002400);
+    add_clause(p_single, 1, 0, 6'b000001, 1, 0, 0, 0);
+    add_clause(p_single, 1, 0, 6'b000001, 0, 0, 0, 1);
+    p_park = new_program(16'h0000, program_end[p_single]);
+    add_clause(p_park, 1, 0, 6'b000001, 1, 0, 0, 1);
+    for (int round = 0; round < 3; round++) begin
+      crowd = (round == 0) ? 3 : 5;
+      base = assigned_order.size();
+
+      // launches alternate between the pipes, and every pipe 1 warp but the last parks in DRAIN
+      for (int i = 0; i < 2 * crowd; i++) begin
+        launch((i % 2 == 0 || i == 2 * crowd - 1) ? p_single : p_park);
+      end
+      wait_assigned(base + 2 * crowd, 2000);
+      for (int i = 0; i < 2 * crowd; i++) begin
+        group[i] = assigned_order[base + i];
+        if (warp_pipe[group[i]] != 1'(i % 2)) report("bench: four-return warps not bound as planned");
+        wait_until_clauses(group[i], 1, 4000, "four returns");
+      end
+      lone = group[2 * crowd - 1];
+      for (int i = 0; i < 2 * crowd - 1; i++) begin
+        if (warp_first_edge[group[i]] >= warp_first_edge[lone]) report("bench: the pipe 1 warp was not granted last");
+      end
+      clocks(300);
+
+      // the last three pipe 0 warps and the pipe 1 warp on the four ports
+      sample_edge = cycle + 4;
+      lone_port = 3 - round;
+      port = 0;
+      for (int i = 2 * crowd - 6; i < 2 * crowd; i += 2) begin
+        if (port == lone_port) port++;
+        woken_edge[i] = sample_edge;
+        send_held(group[i], 0, sample_edge, port);
+        port++;
+      end
+      woken_edge[2 * crowd - 1] = sample_edge;
+      send_held(lone, 0, sample_edge, lone_port);
+      for (int i = 0; i < 2 * crowd - 6; i += 2) begin
+        woken_edge[i] = (round == 1) ? sample_edge - 1 : sample_edge + 1;
+        send_held(group[i], 0, woken_edge[i], i / 2);
+      end
+
+      for (int i = 0; i < 2 * crowd; i++) begin
+        if (i % 2 == 0 || i == 2 * crowd - 1) begin
+          wait_until_starts(group[i], 2, 2000, "four returns");
+        end
+      end
+      latency = warp_first_edge[lone] - sample_edge;
+      text = "four returns at one edge";
+      if (round == 1) text = {text, ", two pipe 0 warps a cycle earlier"};
+      if (round == 2) text = {text, ", two pipe 0 warps a cycle later"};
+      text = {text, $sformatf(": pipe 1 warp %0d cycles, pipe 0 warps", latency)};
+      for (int i = 0; i < 2 * crowd; i += 2) begin
+        text = {text, $sformatf(" %0d", warp_first_edge[group[i]] - woken_edge[i])};
+      end
+      $display("%s cycles", text);
+      if (latency > worst) worst = latency;
+      if (latency > 6) begin
+        report($sformatf("pipe 1 wakeup among four returns took %0d cycles, above the limit of 6", latency));
+      end
+
+      for (int i = 1; i < 2 * crowd - 1; i += 2) begin
+        release_returns(group[i], 5);
+      end
+      wait_quiet(6000, "four returns");
+    end
 
     $display("FIGURE wakeup_cycles %0d", worst);
     if (worst > 6) begin
@@ -2399,6 +2478,81 @@ module isu_tb;
     wait_quiet(20000, "held fills");
     $display("misses: %0d lines requested, at most %0d outstanding", l2_model.requests, l2_model.peak_outstanding);
     check_counters("misses");
+
+    beat_gaps();
+  endtask
+
+  // The L2 pauses before one beat of line X, which the pipe 0 stager requests as the line after a clause
+  // that ends in line W. Warps on pipe 1 (header in X) and pipe 0 (header in the cached line Y) are launched
+  // a swept number of cycles after the request, so that their lookups fall before, between and after the beats.
+  task automatic beat_gaps();
+    int p_warm;
+    int p_first;
+    int p_gap;
+    int p_hit;
+    logic [25:0] line_w;
+    logic [41:0] line_x;
+    int base;
+    int order [3];
+    int runs;
+    watchdog_cycles = cycle + 150000;
+    l2_timing(16, 16, 0, 0, 100);
+    hold_new_warps = 1;
+
+    // line Y
+    p_hit = new_program(16'h0000, 28'h0090000);
+    add_clause(p_hit, 2, 0, 6'b000000, 0, 0, 0, 1);
+    launch(p_hit);
+    wait_quiet(4000, "beat gaps");
+
+    runs = 0;
+    for (int beat_index = 1; beat_index < 4; beat_index++) begin
+      for (int gap = 1; gap < 4; gap++) begin
+        for (int offset = 0; offset < 20; offset++) begin
+
+          // W cached, X not
+          line_w = 26'h0028000 + 26'(runs * 64 + 11);
+          line_x = {16'h0000, line_w + 26'd1};
+          p_warm = new_program(16'h0000, {line_w - 26'd1, 2'd3});
+          add_clause(p_warm, 2, 0, 6'b000000, 0, 0, 0, 1);
+          p_first = new_program(16'h0000, {line_w, 2'd2});
+          add_clause(p_first, 1, 0, 6'b000001, 1, 0, 0, 1);
+          p_gap = new_program(16'h0000, {line_w + 26'd1, 2'd0});
+          add_clause(p_gap, 2, 0, 6'b000000, 0, 0, 0, 1);
+          launch(p_warm);
+          wait_quiet(4000, "beat gaps");
+
+          // the first warp parks in DRAIN on a held slot, so the next two go to pipes 1 and 0
+          l2_model.set_beat_gap(line_x, beat_index, gap);
+          base = assigned_order.size();
+          launch(p_first);
+          while (l2_model.times_requested(line_x) == 0) begin
+            clocks(1);
+          end
+          clocks(offset);
+          launch(p_gap);
+          launch(p_hit);
+          wait_assigned(base + 3, 400);
+          for (int i = 0; i < 3; i++) begin
+            order[i] = assigned_order[base + i];
+            if (warp_pipe[order[i]] != 1'(i % 2)) report("bench: beat gap warps not bound as planned");
+          end
+          for (int i = 0; i < 3; i++) begin
+            wait_until_clauses(order[i], 1, 300, $sformatf("gap of %0d before beat %0d, offset %0d", gap, beat_index, offset));
+          end
+          release_returns(order[0], 2);
+          wait_quiet(2000, "beat gaps");
+          if (l2_model.times_requested(line_x) != 1) begin
+            report($sformatf("gap of %0d before beat %0d, offset %0d: line X requested %0d times", gap, beat_index, offset,
+                             l2_model.times_requested(line_x)));
+          end
+          runs++;
+        end
+      end
+    end
+    hold_new_warps = 0;
+    $display("beat gaps: %0d runs, gaps of 1 to 3 cycles before beats 1 to 3", runs);
+    check_counters("beat gaps");
   endtask
 
   // one pipe holding ready low for long periods
@@ -3085,6 +3239,219 @@ module isu_tb;
     end
     wait_quiet(30000, "after the ring reset");
     check_counters("after the ring reset");
+
+    ring_cut_accesses();
+  endtask
+
+  // The master starts an access at a ring falling edge, and the node takes the packet at the second rising edge.
+  task automatic start_access(bit write, logic [7:0] addr, logic [31:0] data);
+    @(negedge ring_clk);
+    ring_model.request_pass = 0;
+    ring_model.request_write = write;
+    ring_model.request_addr = addr;
+    ring_model.request_data = data;
+    ring_model.request_done = 0;
+    ring_model.request = 1;
+  endtask
+
+  task automatic end_access(output logic [31:0] value, output bit error, output bit answered);
+    while (!ring_model.request_done) begin
+      @(negedge clk);
+    end
+    ring_model.request = 0;
+    value = ring_model.result_data;
+    error = ring_model.result_error;
+    answered = ring_model.result_answered;
+  endtask
+
+  // An access cut by a ring reset whose pin is first sampled low delay edges after the node takes the packet,
+  // and held low for length cycles. The task returns in the first ring cycle after the pin rises.
+  task automatic cut_access(bit write, logic [7:0] addr, logic [31:0] data, int delay, int length,
+                            output logic [31:0] value, output bit error, output bit answered);
+    start_access(write, addr, data);
+    repeat (delay + 1) @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (length) @(negedge ring_clk);
+    end_access(value, error, answered);
+    ring_rst_n = 1;
+    @(negedge ring_clk);
+  endtask
+
+  // a read whose answer must be its own
+  task automatic read_own(logic [7:0] addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    bit error;
+    bit answered;
+    int send_edge;
+    int answer_edge;
+    ring_access(0, addr, 32'd0, value, error, answered, send_edge, answer_edge);
+    if (!answered || error || value != expected) begin
+      report($sformatf("%s: read of %h answered %0d with error %0d and data %h, expected %h", what, addr, answered, error,
+                       value, expected));
+    end
+  endtask
+
+  // accesses cut by resets: each is made at most once, never replayed later, and the next access gets its own answer
+  task automatic ring_cut_accesses();
+    logic [31:0] value;
+    logic [31:0] limit;
+    logic [31:0] fresh;
+    bit error;
+    bit answered;
+    bit made;
+    int send_edge;
+    int answer_edge;
+    int p_warm;
+    logic [41:0] line;
+    int requests;
+    int ring_errors;
+    string what;
+    string outcomes;
+    watchdog_cycles = cycle + 120000;
+    launch_check_resume = cycle + 1000000;
+    reg_read(REG_WARP_LIMIT, limit);
+
+    // WARP_LIMIT writes and ID reads cut in every phase of the handshake, then a new value that must stay
+    for (int length = 4; length <= 7; length += 3) begin
+      outcomes = "";
+      for (int delay = 0; delay < 8; delay++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          what = kind ? "ID read" : "WARP_LIMIT write";
+          what = {what, $sformatf(" cut %0d ring cycles after it was taken, reset for %0d", delay, length)};
+          fresh = 32'(10 + delay * 5 + length);
+          ring_errors = ring_model.errors;
+          cut_access(kind == 0, kind ? REG_ID : REG_WARP_LIMIT, fresh, delay, length, value, error, answered);
+          if (ring_model.errors != ring_errors) $display("%s: the node sent its answer in reset", what);
+          if (answered && (error || (kind == 1 && value != ID_VALUE))) begin
+            report($sformatf("%s: answered with error %0d and data %h", what, error, value));
+          end
+          ring_access(0, REG_WARP_LIMIT, 32'd0, value, error, answered, send_edge, answer_edge);
+          made = kind == 0 && value == fresh;
+          if (!answered || error || !(value == limit || made)) begin
+            report($sformatf("%s: first read after the reset answered %0d with error %0d and data %h, expected %h or the written %h",
+                             what, answered, error, value, limit, fresh));
+          end
+          if (kind == 0 && made) outcomes = {outcomes, " made"};
+          if (kind == 0 && !made) outcomes = {outcomes, " not made"};
+          if (made) limit = fresh;
+          limit = (limit == 32'd61) ? 32'd62 : 32'd61;
+          reg_write(REG_WARP_LIMIT, limit);
+          read_own(REG_WARP_LIMIT, limit, what);
+          clocks(200);
+          read_own(REG_WARP_LIMIT, limit, {what, ", 200 cycles later"});
+        end
+      end
+      $display("WARP_LIMIT writes cut by a ring reset of %0d cycles, 0 to 7 cycles after the node took them:%s", length, outcomes);
+    end
+    set_warp_limit(64);
+    launch_check_resume = cycle + 6;
+
+    // INVALIDATE cut in every phase: line L is fetched again at most once, and not after later accesses
+    p_warm = new_program(16'h0000, 28'h0510000);
+    add_clause(p_warm, 2, 0, 6'b000000, 0, 0, 0, 1);
+    line = {16'h0000, 26'(28'h0510000 >> 2)};
+    outcomes = "";
+    for (int delay = 0; delay < 8; delay++) begin
+      what = $sformatf("INVALIDATE cut %0d ring cycles after it was taken", delay);
+      launch(p_warm);
+      wait_quiet(4000, what);
+      requests = l2_model.times_requested(line);
+      ring_errors = ring_model.errors;
+      cut_access(1, REG_INVALIDATE, $urandom, delay, 4, value, error, answered);
+      if (ring_model.errors != ring_errors) $display("%s: the node sent its answer in reset", what);
+      if (answered && error) report($sformatf("%s: answered with the error bit", what));
+      read_own(REG_ID, ID_VALUE, what);
+      l2_model.forget_on_drain = 1;
+      launch(p_warm);
+      wait_quiet(4000, what);
+      made = l2_model.times_requested(line) != requests;
+      if (made) outcomes = {outcomes, " made"};
+      if (!made) outcomes = {outcomes, " not made"};
+      if (l2_model.times_requested(line) > requests + 1) begin
+        report($sformatf("%s: line L fetched %0d times", what, l2_model.times_requested(line) - requests));
+      end
+      requests = l2_model.times_requested(line);
+      for (int i = 0; i < 3; i++) begin
+        clocks(150);
+        read_own(REG_ID, ID_VALUE, what);
+        launch(p_warm);
+        wait_quiet(4000, what);
+      end
+      if (l2_model.times_requested(line) != requests) report($sformatf("%s: invalidation made again later", what));
+    end
+    $display("INVALIDATE cut by a ring reset 0 to 7 cycles after the node took it:%s", outcomes);
+
+    // both resets together during a write, released in either order
+    for (int order = 0; order < 2; order++) begin
+      for (int delay = 0; delay < 8; delay += 2) begin
+        what = $sformatf("both resets %0d ring cycles into a WARP_LIMIT write, ", delay);
+        what = {what, order ? "main released first" : "ring released first"};
+        set_warp_limit(40);
+        ring_errors = ring_model.errors;
+        start_access(1, REG_WARP_LIMIT, 32'd21);
+        repeat (delay + 1) @(negedge ring_clk);
+        ring_rst_n = 0;
+        rst_n = 0;
+        repeat (4) @(negedge ring_clk);
+        end_access(value, error, answered);
+        if (ring_model.errors != ring_errors) $display("%s: the node sent its answer in reset", what);
+
+        // a packet sent into both resets is dropped
+        ring_access(0, REG_ID, 32'd0, value, error, answered, send_edge, answer_edge);
+        if (answered) report($sformatf("%s: packet answered with both resets asserted", what));
+        if (order == 0) begin
+          ring_rst_n = 1;
+          ring_model.cycles(1);
+          ring_access(0, REG_ID, 32'd0, value, error, answered, send_edge, answer_edge);
+          if (!answered || !error || value != 32'd0) begin
+            report($sformatf("%s: read in the main reset answered %0d with error %0d and data %h", what, answered, error, value));
+          end
+          ring_model.cycles(2);
+          rst_n = 1;
+          clocks(1);
+        end
+        else begin
+          rst_n = 1;
+          clocks(1);
+          ring_model.cycles(2);
+          ring_rst_n = 1;
+          ring_model.cycles(1);
+        end
+        read_own(REG_WARP_LIMIT, 32'd64, what);
+        clocks(200);
+        read_own(REG_WARP_LIMIT, 32'd64, {what, ", 200 cycles later"});
+      end
+    end
+
+    // a main reset from four main cycles before the request reaches the main side to just after the write is made
+    outcomes = "";
+    for (int delay = -4; delay < 6; delay++) begin
+      what = $sformatf("main reset %0d main cycles from the request of a WARP_LIMIT write", delay);
+      set_warp_limit(40);
+      start_access(1, REG_WARP_LIMIT, 32'd22);
+
+      // the node raises the request at the second edge after it takes the packet
+      repeat (3) @(posedge ring_clk);
+      clocks(9 + delay);
+      main_reset(12);
+      end_access(value, error, answered);
+      if (!answered || (error && value != 32'd0)) begin
+        report($sformatf("%s: answered %0d with error %0d and data %h", what, answered, error, value));
+      end
+      outcomes = {outcomes, error ? " error" : " made"};
+      read_own(REG_WARP_LIMIT, 32'd64, what);
+      clocks(200);
+      read_own(REG_WARP_LIMIT, 32'd64, {what, ", 200 cycles later"});
+    end
+    $display("WARP_LIMIT writes with a main reset from -4 to 5 main cycles after their request:%s", outcomes);
+
+    // traffic after the resets
+    launches_left = 20;
+    while (launches_left > 0) begin
+      clocks(100);
+    end
+    wait_quiet(30000, "after the cut accesses");
+    check_counters("after the cut accesses");
   endtask
 
   // register ring: every register, counters, code window, unmapped addresses
@@ -3324,6 +3691,228 @@ module isu_tb;
     launch(p_new);
     wait_quiet(10000, "counting again");
     check_counters("counting again");
+
+    invalidation_against_fills();
+  endtask
+
+  // A CODE_BASE or INVALIDATE write with warps resident. Until the answer the new window may
+  // already show, and after it the clauses of warps resident then may still hold the old one.
+  task automatic write_window(logic [7:0] addr, logic [15:0] window, output int answer_edge);
+    logic [15:0] old_window;
+    logic [31:0] unused;
+    bit error;
+    bit answered;
+    int send_edge;
+    old_window = code_base_model;
+    l2_model.code_base_known = 0;
+    l2_model.forget_until = l2_model.edge_count + 100000;
+    for (int w = 0; w < warp_total; w++) begin
+      warp_alt_window[w] = window;
+      warp_alt_clauses[w] = 1 << 30;
+    end
+    ring_access(1, addr, {16'($urandom), window}, unused, error, answered, send_edge, answer_edge);
+    if (!answered || error) report($sformatf("write of %h answered %0d with error %0d", addr, answered, error));
+    code_base_model = window;
+    l2_model.code_base = window;
+    for (int w = 0; w < warp_total; w++) begin
+      warp_alt_window[w] = old_window;
+    end
+    l2_model.forget_until = l2_model.edge_count + 300;
+    l2_model.forget_on_drain = 1;
+  endtask
+
+  // STATUS read until bit 12 falls, giving the send edge of the last read that found it set and the answer
+  // edge of the first that found it clear
+  task automatic wait_invalidation_end(string what, output int last_pending, output int clear_edge);
+    logic [31:0] value;
+    bit error;
+    bit answered;
+    int send_edge;
+    int answer_edge;
+    int start;
+    start = cycle;
+    last_pending = NEVER;
+    value = 32'h00001000;
+    while (value[12]) begin
+      ring_access(0, REG_STATUS, 32'd0, value, error, answered, send_edge, answer_edge);
+      if (!answered || error) report($sformatf("%s: STATUS read failed", what));
+      if (value[12]) last_pending = send_edge;
+      clear_edge = answer_edge;
+      if (value[12] && cycle - start > 5000) begin
+        report($sformatf("%s: invalidation still pending after %0d cycles", what, cycle - start));
+        value = '0;
+      end
+    end
+  endtask
+
+  // invalidation against outstanding fills: line P is valid, other lines are being filled, the write is
+  // answered and a warp is launched at P, which must run the code that the L2 now holds
+  task automatic invalidation_against_fills();
+    logic [15:0] old_window;
+    logic [15:0] new_window;
+    logic [27:0] start;
+    logic [41:0] line;
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] second;
+    int p_old;
+    int p_new;
+    int p_other;
+    int p_other_new;
+    int pool_old [$];
+    int pool_new [$];
+    int requests;
+    int outstanding;
+    int base;
+    int w;
+    int answer_edge;
+    int release_edge;
+    int last_pending;
+    int clear_edge;
+    int resident_count;
+    string what;
+    string reference;
+    watchdog_cycles = cycle + 60000;
+    set_code_base(16'h0005);
+
+    // a held fill or an idle cache, with INVALIDATE over code rewritten in place or CODE_BASE over a new window
+    for (int round = 0; round < 4; round++) begin
+      bit busy;
+      bit new_base;
+      busy = round < 2;
+      new_base = round % 2;
+      what = new_base ? "CODE_BASE" : "INVALIDATE";
+      what = {what, busy ? " with a fill held" : " with the cache idle"};
+      old_window = code_base_model;
+      new_window = new_base ? old_window + 16'd1 : old_window;
+      start = 28'h0740000 + 28'(round * 4096);
+      sequential_program(old_window, start, 2, p_old);
+      sequential_program(old_window, start + 28'h800, 1, p_other);
+
+      // line P valid
+      launch(p_old);
+      wait_quiet(10000, what);
+      requests = l2_model.requests;
+      launch(p_old);
+      wait_quiet(10000, what);
+      if (l2_model.requests != requests) report($sformatf("%s: line P not kept in the cache", what));
+
+      // the lines of an unrelated clause held in the L2
+      if (busy) begin
+        l2_model.hold_fills = 1;
+        launch(p_other);
+        while (l2_model.outstanding() == 0 || l2_req_valid) begin
+          clocks(1);
+        end
+        clocks(50);
+      end
+      outstanding = l2_model.outstanding();
+
+      // the write, then a warp at P; the held line keeps the words it was requested with
+      p_new = clone_program(p_old, new_window);
+      p_other_new = clone_program(p_other, new_window);
+      line = {new_window, start[27:2]};
+      requests = l2_model.times_requested(line);
+      write_window(new_base ? REG_CODE_BASE : REG_INVALIDATE, new_window, answer_edge);
+      base = assigned_order.size();
+      launch(p_new);
+      wait_assigned(base + 1, 2000);
+      w = assigned_order[base];
+      if (busy) begin
+        l2_model.forbid_requests = 1;
+        reg_read(REG_STATUS, value);
+        if (!value[12] || int'(value[10:8]) != outstanding) begin
+          report($sformatf("%s: STATUS %h with %0d fills held", what, value, outstanding));
+        end
+        reg_read(REG_LOOKUPS, first);
+        clocks(200);
+        reg_read(REG_LOOKUPS, second);
+        if (first != second) report($sformatf("%s: %0d lookups started while the invalidation was pending", what, second - first));
+        if (warp_starts[w] != 0) report($sformatf("%s: warp %0d at P issued while the invalidation was pending", what, w));
+        l2_model.forbid_requests = 0;
+        l2_model.hold_fills = 0;
+      end
+      release_edge = busy ? cycle : answer_edge;
+      reference = busy ? "their release" : "the answer";
+      wait_invalidation_end(what, last_pending, clear_edge);
+      if (last_pending != NEVER && (!busy || last_pending > release_edge + 60)) begin
+        report($sformatf("%s: invalidation pending %0d cycles after %s", what, last_pending - release_edge, reference));
+      end
+      l2_model.code_base_known = 1;
+      wait_until_clauses(w, program_length[p_new], 4000, what);
+      wait_quiet(10000, what);
+
+      // the held line must not have come back valid
+      if (busy) begin
+        launch(p_other_new);
+        wait_quiet(10000, what);
+      end
+      if (l2_model.times_requested(line) != requests + 1) begin
+        report($sformatf("%s: line P requested %0d times after the write, expected once", what,
+                         l2_model.times_requested(line) - requests));
+      end
+      $display("%s: %0d fills outstanding at the write, STATUS bit 12 clear in the read answered %0d cycles after %s",
+               what, outstanding, clear_edge - release_edge, reference);
+    end
+
+    // CODE_BASE written while warps keep missing
+    what = "CODE_BASE under misses";
+    old_window = code_base_model;
+    new_window = old_window + 16'd1;
+    for (int i = 0; i < 24; i++) begin
+      sequential_program(old_window, 28'h0780000 + 28'(i * 4096 + i * 20), 3, p_old);
+      pool_old.push_back(p_old);
+      pool_new.push_back(clone_program(p_old, new_window));
+    end
+    sequential_program(old_window, 28'h0750000, 2, p_old);
+    p_new = clone_program(p_old, new_window);
+    launch(p_old);
+    wait_quiet(10000, what);
+    l2_timing(30, 40, 0, 0, 100);
+    program_choices = pool_old;
+    active_target = 12;
+    launches_left = 1000;
+    while (l2_model.outstanding() < 3) begin
+      clocks(1);
+    end
+
+    // no warp is allocated while the write is under way, and the L2 then holds its beats while launches go on
+    launches_left = 0;
+    while (launch_queue.size() != 0 || holding_valid) begin
+      clocks(1);
+    end
+    l2_model.hold_fills = 1;
+    line = {new_window, 26'(28'h0750000 >> 2)};
+    write_window(REG_CODE_BASE, new_window, answer_edge);
+    base = assigned_order.size();
+    launch(p_new);
+    program_choices = pool_new;
+    launches_left = 1000;
+    reg_read(REG_LOOKUPS, first);
+    clocks(300);
+    reg_read(REG_LOOKUPS, second);
+    if (first != second) report($sformatf("%s: %0d lookups started while the invalidation was pending", what, second - first));
+    outstanding = l2_model.outstanding();
+    resident_count = live_warps();
+    release_edge = cycle;
+    l2_model.hold_fills = 0;
+    wait_invalidation_end(what, last_pending, clear_edge);
+    if (last_pending != NEVER && last_pending > release_edge + 200) begin
+      report($sformatf("%s: invalidation pending %0d cycles after the fills were released", what, last_pending - release_edge));
+    end
+    l2_model.code_base_known = 1;
+    wait_assigned(base + 1, 2000);
+    w = assigned_order[base];
+    wait_until_clauses(w, program_length[p_new], 4000, what);
+    launches_left = 0;
+    wait_quiet(20000, what);
+    if (l2_model.times_requested(line) != 1) begin
+      report($sformatf("%s: line P requested %0d times in the new window, expected once", what, l2_model.times_requested(line)));
+    end
+    $display("%s: %0d fills outstanding, %0d warps resident, STATUS bit 12 clear in the read answered %0d cycles after the release",
+             what, outstanding, resident_count, clear_edge - release_edge);
+    l2_timing(10, 20, 0, 0, 100);
+    check_counters("after the invalidations against fills");
   endtask
 
   // random mix with back-pressure everywhere

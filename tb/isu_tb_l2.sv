@@ -25,11 +25,13 @@ module isu_tb_l2 (
   bit forget_on_drain;
   int forget_until;
   bit checking;
+  int beat_gap [logic [43:0]];
   logic [15:0] code_base;
   bit code_base_known;
 
-  // request queue, in acceptance order
+  // request queue, in acceptance order, with each line's words as they stood when it was requested
   logic [41:0] queue_line [$];
+  logic [511:0] queue_words [$];
   int queue_due [$];
   int beat;
   int pause_left;
@@ -43,6 +45,7 @@ module isu_tb_l2 (
   int errors;
   int edge_count;
   int requests;
+  int line_requests [logic [41:0]];
   int peak_outstanding;
   logic [7:0] reset_history;
 
@@ -109,11 +112,22 @@ module isu_tb_l2 (
   // every line goes back to the core in request order
   function automatic void clear();
     queue_line.delete();
+    queue_words.delete();
     queue_due.delete();
     beat = 0;
     pause_left = 0;
     request_waiting = 0;
     forget_lines();
+  endfunction
+
+  // Beat k of a line waits this many cycles beyond the port's own spacing of two, once. The
+  // cycle after an accepted beat has ready low anyway, so the pause covers one cycle more.
+  function automatic void set_beat_gap(logic [41:0] line, int beat_index, int cycles);
+    beat_gap[{line, 2'(beat_index)}] = cycles;
+  endfunction
+
+  function automatic int times_requested(logic [41:0] line);
+    return line_requests.exists(line) ? line_requests[line] : 0;
   endfunction
 
   function automatic void take_request(logic [41:0] line);
@@ -151,8 +165,15 @@ module isu_tb_l2 (
       report($sformatf("request for line %h while no fill may be requested", line));
     end
     queue_line.push_back(line);
+    queue_words.push_back({read_word({line, 2'd3}), read_word({line, 2'd2}), read_word({line, 2'd1}), read_word({line, 2'd0})});
     queue_due.push_back(edge_count + $urandom_range(latency_max, latency_min));
     requests++;
+    if (line_requests.exists(line)) begin
+      line_requests[line]++;
+    end
+    else begin
+      line_requests[line] = 1;
+    end
     if (queue_line.size() > peak_outstanding) begin
       peak_outstanding = queue_line.size();
     end
@@ -181,10 +202,15 @@ module isu_tb_l2 (
       if (beat == 4) begin
         beat = 0;
         void'(queue_line.pop_front());
+        void'(queue_words.pop_front());
         void'(queue_due.pop_front());
       end
       if (pause_percent > 0 && $urandom_range(99, 0) < pause_percent) begin
         pause_left = $urandom_range(pause_max, 1);
+      end
+      if (queue_line.size() > 0 && beat_gap.exists({queue_line[0], 2'(beat)})) begin
+        pause_left = beat_gap[{queue_line[0], 2'(beat)}] + 1;
+        beat_gap.delete({queue_line[0], 2'(beat)});
       end
     end
 
@@ -218,7 +244,7 @@ module isu_tb_l2 (
     end
     else if (queue_line.size() > 0 && queue_due[0] <= edge_count + 1 && !hold_fills) begin
       l2_fill_valid <= 1;
-      l2_fill_data <= read_word({queue_line[0], 2'(beat)});
+      l2_fill_data <= queue_words[0][128 * beat +: 128];
     end
     else begin
       l2_fill_valid <= 0;
