@@ -141,34 +141,52 @@ module isu_ring_node (
   end
 
   // output register
+  // Each field is gated by the synchronized reset, so no packet leaves at the edge after the reset
+  // rises, when the register still holds an answer taken just before.
+  logic        out_valid;
+  logic        out_write;
+  logic        out_done;
+  logic        out_error;
+  logic [3:0]  out_hop;
+  logic [7:0]  out_addr;
+  logic [31:0] out_data;
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      ring_out_valid <= 1'b0;
-      ring_out_write <= 1'b0;
-      ring_out_done <= 1'b0;
-      ring_out_error <= 1'b0;
-      ring_out_hop <= '0;
-      ring_out_addr <= '0;
-      ring_out_data <= '0;
+      out_valid <= 1'b0;
+      out_write <= 1'b0;
+      out_done <= 1'b0;
+      out_error <= 1'b0;
+      out_hop <= '0;
+      out_addr <= '0;
+      out_data <= '0;
     end
     else if (answer_taken) begin
-      ring_out_valid <= 1'b1;
-      ring_out_write <= held_write;
-      ring_out_done <= 1'b1;
-      ring_out_error <= answer_error;
-      ring_out_hop <= '0;
-      ring_out_addr <= held_addr;
-      ring_out_data <= answer_data;
+      out_valid <= 1'b1;
+      out_write <= held_write;
+      out_done <= 1'b1;
+      out_error <= answer_error;
+      out_hop <= '0;
+      out_addr <= held_addr;
+      out_data <= answer_data;
     end
     else begin
-      ring_out_valid <= in_forward & ~held_valid;
-      ring_out_write <= in_write;
-      ring_out_done <= in_done;
-      ring_out_error <= in_error;
-      ring_out_hop <= in_done ? in_hop : in_hop - 4'd1;
-      ring_out_addr <= in_addr;
-      ring_out_data <= in_data;
+      out_valid <= in_forward & ~held_valid;
+      out_write <= in_write;
+      out_done <= in_done;
+      out_error <= in_error;
+      out_hop <= in_done ? in_hop : in_hop - 4'd1;
+      out_addr <= in_addr;
+      out_data <= in_data;
     end
   end
+
+  assign ring_out_valid = out_valid & ~ring_reset;
+  assign ring_out_write = out_write & ~ring_reset;
+  assign ring_out_done = out_done & ~ring_reset;
+  assign ring_out_error = out_error & ~ring_reset;
+  assign ring_out_hop = out_hop & {4{~ring_reset}};
+  assign ring_out_addr = out_addr & {8{~ring_reset}};
+  assign ring_out_data = out_data & {32{~ring_reset}};
 
 endmodule
