@@ -4,7 +4,9 @@ Humanes-ISU design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Findings R1 to R14 were fixed in the plan before
 the RTL was written. R15 to R19 were found later, while the performance model
-was run, the interface and floorplan were written and the bench was run. Serious findings break
+was run, the interface and floorplan were written and the bench was run. R20
+to R23 come from a second review of the plan's cases and from the directed
+tests written for them. Serious findings break
 function or a target, and minor ones break a corner case or a flow step.
 
 .. list-table::
@@ -91,8 +93,8 @@ function or a target, and minor ones break a corner case or a flow step.
      - A lone wakeup takes four edges (clear and ready in one cycle, grant and
        staging read address in the next), so one competing grant still fits
        within six. The bound holds with the pipe idle, and the loaded latency
-       is reported apart. A second select was not added, because one pick a
-       cycle is specified.
+       is reported apart. One grant a cycle is kept, and R22 gives each pipe
+       its own pick.
      - ``+test=wakeup``
    * - R9
      - Pipe 0 held ready low, its two-entry issue queue filled, and the next
@@ -193,3 +195,48 @@ function or a target, and minor ones break a corner case or a flow step.
        reset, so none is high at the second edge after ``rst_n`` is first
        sampled low or at any later edge of the reset.
      - ``+test=main_reset``
+   * - R20
+     - Line P of the old program was valid and one unrelated fill was
+       outstanding. Software wrote ``CODE_BASE``, got its answer and launched a
+       warp at P. The valid bits were to be cleared only once the fills had
+       completed, and lookups went on meanwhile, so the warp hit the old line.
+       With other warps missing, a fill could always be outstanding and the
+       clear never came.
+     - Serious
+     - No lookup starts from the cycle after the write until every valid bit
+       is cleared, so no new fill is allocated and the outstanding ones drain.
+       A lookup already comparing may still request its line, which the clear
+       then drops.
+     - ``+test=ring`` (fills held in the L2, idle cache, and under misses)
+   * - R21
+     - The L2 paused before the last beat of line X. A lookup read the tags in
+       the gap and missed. Compared with the outstanding lines a cycle late,
+       the fill had already retired, so the stager waited for a completion
+       that had passed, or X was requested again into a second way. A hit in
+       the same cycle read data macro 3 while the beat wrote it.
+     - Serious
+     - Each beat is held a cycle before its write, and no lookup starts in
+       that cycle. A miss is compared with the outstanding lines in the
+       tag-compare cycle, and the stager takes a completion that comes in the
+       cycle of its miss result.
+     - ``+test=misses`` (gaps of 1 to 3 cycles before beats 1 to 3)
+   * - R22
+     - Both pipes idle, four returns at one edge for warps A, B and C on
+       pipe 0 and D on pipe 1. The single rotating pick granted A, B, C and D
+       at edges 2 to 5, and pipe 1 sampled D's first tuple at edge 7.
+     - Serious
+     - Each pipe has its own pick and pointer, and the grant alternates
+       between the pipes when both have a pick. D is granted by edge 3 and
+       reaches its pipe by edge 5. A third woken clause of one pipe still
+       waits behind the two granted ahead of it.
+     - ``+test=wakeup`` (four returns and two variants), ``make model``
+   * - R23
+     - A ring reset 4 ``ring_clk`` cycles after the node took a packet. The
+       output register took the answer at the edge at which the synchronized
+       reset rose, and the neighbour sampled the packet at the next edge,
+       from a node in reset.
+     - Minor
+     - Every ``ring_out`` field is its register gated by the synchronized
+       ring reset, as the main domain's valid outputs are (R19).
+     - ``+test=ring_reset`` (ring reset, both resets and main reset cut into
+       an access)
