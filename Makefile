@@ -129,10 +129,13 @@ scan: $(BUILD)/4_place.odb
 	DATABASE=$(BUILD)/4_place.odb NETLIST=$(BUILD)/4_place.v openroad -no_splash -exit flow/write_netlist.tcl
 	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/4_place.v --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift
 
-# whole sign-off, then the project's own checks on the final design; every step runs, and any failure fails the target
+# whole sign-off, recorded in runs/signoff.csv, beside the project's own checks on the final design; every step
+# runs, and any failure fails the target
 signoff: $(BUILD)/6_final.gds $(SRAM_VIEWS)
 	status=0; \
-	signoff run signoff/isu.toml -D run=$(RUN) --out build/signoff/$(RUN) || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/isu.toml -D run=$(RUN) --record --out build/signoff/$(RUN) > build/signoff/$(RUN).log 2>&1 & \
+	whole=$$!; \
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(BUILD)/6_final.odb --scan || status=1; \
 	DATABASE=$(BUILD)/6_final.odb M6_TRACK_SHARE_MAX=$(call config_value,M6_TRACK_SHARE_MAX) M7_TRACK_SHARE_MAX=$(call config_value,M7_TRACK_SHARE_MAX) \
 		openroad -no_splash -exit scripts/track_share.tcl || status=1; \
@@ -142,6 +145,8 @@ signoff: $(BUILD)/6_final.gds $(SRAM_VIEWS)
 		--work $(BUILD)/scan_shift_final || status=1; \
 	$(PYTHON) scripts/reset_check.py --work $(BUILD)/reset_check || status=1; \
 	sed -n '/^clock /,/^$$/p' $(BUILD)/reports/6_final.rpt; \
+	wait $$whole || status=1; \
+	grep -v '^        note' build/signoff/$(RUN).log; \
 	exit $$status
 
 clean:

@@ -54,7 +54,15 @@ sign-off and is not part of this repository. The ASAP7 kit is read from
 | `make check` | the floorplan, Vt and scan targets on the placed database |
 | `make scan` | a pattern shifted through every scan chain of the placed netlist |
 | `make reset_check` | the four-state reset simulation of the RTL in Icarus |
-| `make cts`, `make route`, `make final` | the clock tree, routing and final stages, the GDS and its stack check |
+| `make cts`, `make route` | the clock tree and routing stages, with repair at global route |
+| `make eco` | setup repair by threshold-voltage swaps on the routed database, on extracted parasitics |
+| `make final` | the final database, netlist and SPEF, the GDS and its stack check |
+| `make views` | the hand-off views in `build/isu/views`: abstract LEF, a Liberty timing model for the slow and the fast corner, netlist, SPEF, SDC and GDS |
+| `make signoff` | the whole sign-off of the final design, then the project's own checks on it: outline, utilization, keep-out, pins, macros, layers, Vt mix and chains, M6 and M7 track share, stack, cell count, scan shift through every chain of the final netlist, and the four-state reset check |
+
+Sign-off reads the SRAM timing views from `build/views/sram` (`make sram_views`),
+copies of the kit's views without their placeholder power, so that each SRAM
+counts at the specification's power estimate.
 
 ## Documents
 
