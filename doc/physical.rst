@@ -29,12 +29,14 @@ The plan's first estimate of cell area was 6,500 um2, with room for the hold
 buffers at the SRAM inputs: about 1,100 switching inputs with up to five
 0.058 um2 buffers each, about 320 um2 (Humanes-ISU design review, R13). The
 first synthesis at 56 warps gave 7,584 um2 of cells (run record First
-placement at 56 warps), so the core needs (7,584 + 7,356) / 0.5 = 29,880 um2.
+placement at 56 warps), and the synthesis of the RTL at freeze gave 7,641 um2
+(run record Second pass), so the core needs (7,641 + 7,356) / 0.5 = 29,994 um2.
 
-With a margin of 1.08 um (four rows) on each side, the core is 189.59 by
-157.68 um (29,895 um2, 50.0%), and the die is 191.75 by 159.84 um, which is
-1.2 to 1. The keep-out takes 379 um2 of the core. This outline is the one
-fixed at RTL freeze.
+With a margin of 1.08 um (four rows) on each side, the core is 189.92 by
+157.95 um (29,998 um2, 50.0%), and the die is 192.08 by 160.11 um, which is
+1.2 to 1. The keep-out takes 379 um2 of the core. This outline is fixed from
+RTL freeze on: ``CORE_WIDTH`` and ``CORE_HEIGHT`` in the flow settings replace
+the derivation. The first pass used 191.75 by 159.84 um.
 
 Macros
 ------

@@ -46,10 +46,10 @@ Warps  Logic cells  Registers
 64     55,125       11,833
 =====  ===========  =========
 
-The outline follows from that synthesis: 7,584 um2 of cells and 7,356 um2 of
-macros at 50% utilization and 1.2 to 1 give a die of 191.75 by 159.84 um
-(Humanes-ISU floorplan and clocking, Die). The outline is fixed from RTL
-freeze on.
+The outline follows from the synthesis of the RTL at freeze: 7,641 um2 of
+cells and 7,356 um2 of macros at 50% utilization and 1.2 to 1 give a core of
+189.92 by 157.95 um and a die of 192.08 by 160.11 um (Humanes-ISU floorplan
+and clocking, Die). The outline is fixed from RTL freeze on.
 
 Warp numbers 56 to 63 name no warp. A return or a branch result for one of
 them is counted as stray, and ``WARP_LIMIT`` values above 56 allow every warp.

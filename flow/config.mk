@@ -25,6 +25,9 @@ export CORE_UTILIZATION = 50
 export CORE_UTILIZATION_MAX = 62
 export DIE_ASPECT = 1.2
 export CORE_MARGIN = 1.08
+# core of the outline fixed at RTL freeze: 192.08 x 160.11 um with the margin
+export CORE_WIDTH = 189.918
+export CORE_HEIGHT = 157.95
 export KEEPOUT_SIZE = 20
 export KEEPOUT_LAYERS = M1 M2 M3 M4
 export WEST_BAND = 18

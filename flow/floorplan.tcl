@@ -34,6 +34,12 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
 set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
+
+# the outline fixed at RTL freeze, once it is set, in place of the one derived above
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+    set core_width [expr {round($::env(CORE_WIDTH) / $site_width) * $site_width}]
+    set core_height [expr {round($::env(CORE_HEIGHT) / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
