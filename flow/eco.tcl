@@ -41,20 +41,25 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-# the global router follows every master swap, and without its own routes it crashes on the first one
+# The global router follows every master swap: without its own routes it crashes on the first one, and
+# with them it drops the detailed wires of every net on a swapped cell. So this session only finds the
+# swaps, and scripts/apply_swaps.py makes them on the routed database.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
 global_route -end_incremental
 set swapped 0
+set swaps [open $::env(RESULTS_DIR)/6_eco_swaps.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne $master} {
+        puts $swaps "$name $master"
         incr swapped
     }
 }
+close $swaps
 utl::report "eco: $swapped cells swapped to a faster threshold voltage"
-write_db $::env(RESULTS_DIR)/6_eco.odb
 
 # timing of the patched design, on the same parasitics
 report_round "after the repair, extracted"
