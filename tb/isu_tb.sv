@@ -2198,6 +2198,14 @@ module isu_tb;
     int lone_port;
     int port;
     string text;
+    string rule_text;
+    int p_turn;
+    int turn [4][4];
+    int starts [4];
+    int expected_order [4];
+    int port_order [4];
+    int place;
+    int latest;
     watchdog_cycles = 60000;
     start_bench();
     l2_timing(8, 12, 0, 0, 100);
@@ -2375,6 +2383,83 @@ module isu_tb;
       end
       wait_quiet(6000, "four returns");
     end
+
+    // Four pipe 0 warps are woken at one edge in each round. In several rounds warp 16 or 18 is granted while the
+    // pointer is in another group of eight, and a warp less than four above it must still come next.
+    p_turn = new_program(16'h0000, 28'h0002800);
+    add_clause(p_turn, 1, 0, 6'b000000, 1, 0, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      add_clause(p_turn, 1, 0, 6'b000001, 1, 0, 0, 0);
+    end
+    add_clause(p_turn, 1, 0, 6'b000001, 0, 0, 0, 1);
+    turn = '{'{2, 16, 18, 30}, '{12, 18, 22, 30}, '{2, 16, 20, 22}, '{12, 16, 18, 30}};
+
+    // warps 0 to 30 alternate between the pipes, and those outside the rounds park in DRAIN
+    base = assigned_order.size();
+    for (int w = 0; w <= 30; w++) begin
+      launch((w inside {2, 12, 16, 18, 20, 22, 30}) ? p_turn : p_park);
+    end
+    wait_assigned(base + 31, 2000);
+    for (int w = 0; w <= 30; w++) begin
+      if (assigned_order[base + w] != w || warp_pipe[w] != 1'(w % 2)) begin
+        report("bench: rotation warps not numbered and bound as planned");
+      end
+      wait_until_clauses(w, 1, 4000, "rotation on pipe 0");
+    end
+
+    // last grant on pipe 0
+    latest = NEVER;
+    pointer = 0;
+    for (int w = 0; w <= 30; w += 2) begin
+      if (warp_first_edge[w] > latest) begin
+        latest = warp_first_edge[w];
+        pointer = w;
+      end
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      clocks(300);
+      sample_edge = cycle + 4;
+      for (int i = 0; i < 4; i++) begin
+        starts[i] = warp_starts[turn[round][i]];
+        send_held(turn[round][i], 0, sample_edge, i);
+      end
+      for (int i = 0; i < 4; i++) begin
+        wait_until_starts(turn[round][i], starts[i] + 1, 2000, "rotation on pipe 0");
+      end
+
+      // order by the rule and at the port
+      for (int i = 0; i < 4; i++) begin
+        a = turn[round][i];
+        place = 0;
+        for (int j = 0; j < 4; j++) begin
+          b = turn[round][j];
+          if ((b - pointer - 1 + WARPS) % WARPS < (a - pointer - 1 + WARPS) % WARPS) place++;
+        end
+        expected_order[place] = a;
+        place = 0;
+        for (int j = 0; j < 4; j++) begin
+          if (warp_first_edge[turn[round][j]] < warp_first_edge[a]) place++;
+        end
+        port_order[place] = a;
+      end
+      text = "";
+      rule_text = "";
+      for (int i = 0; i < 4; i++) begin
+        text = {text, $sformatf(" %0d", port_order[i])};
+        rule_text = {rule_text, $sformatf(" %0d", expected_order[i])};
+      end
+      $display("rotation on pipe 0 after warp %0d: warps%s", pointer, text);
+      if (port_order != expected_order) begin
+        report($sformatf("pipe 0 issued warps%s after warp %0d, rotating priority gives%s", text, pointer, rule_text));
+      end
+      pointer = port_order[3];
+    end
+
+    for (int w = 0; w <= 30; w++) begin
+      release_returns(w, 5 + w);
+    end
+    wait_quiet(6000, "rotation on pipe 0");
 
     $display("FIGURE wakeup_cycles %0d", worst);
     if (worst > 6) begin
