@@ -5,36 +5,39 @@ resident warps with six dependency slots each, fetches each warp's next clause
 through a 16 KB four-way clause cache into a staging file, and streams staged
 clauses of up to eight 128-bit tuples to two execution pipes once their
 results have returned. The block is one flat level, `isu`, on ASAP7 with the
-metal stack cut to M1..M7, clocked at 900 MHz, with about 58,000 cells and 15
+metal stack cut to M1..M7, clocked at 900 MHz, with about 59,000 cells at synthesis and 15
 SRAM macros.
 
-![Placed layout, cells coloured by unit](runs/place.png)
+![Final layout, cells coloured by unit](runs/final.png)
 
-The design is not signed off: it has been routed clean and streamed to a
-GDS, but misses setup by 22.6 ps and hold by 5.1 ps on extracted parasitics,
-and its whole sign-off run is still to come. The table gives the targets of the specification against the
-latest measured figures, with the commit and run that made each one. The run
-records are in `runs/`. The `signoff` command has judged lock, design, bench,
-coverage, mutants and size, and, on the placed database, the early checks of
-constraints and taps.
+The whole sign-off passes on the routed design of run `isu` (SIGNOFF PASS: 28
+checks passed, 6 not applicable), in modes `func` and `shift` at every corner,
+with setup +5.7 ps and hold +1.4 ps. Sign-off's DRC ran on 68 of the die's 340
+windows and does not judge the 15 rules that stock blocks also break, and its
+LVS traced the metal to the cell pins with the SRAMs as their LEF pins, since
+ASAP7 has no LVS deck. Power and IR drop rest on the specification's SRAM power
+estimates. The table gives the targets of the specification against the
+measured figures, with the commit and run behind each. The run records are in
+`runs/`, and `runs/signoff.csv` holds sign-off's figures.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, benchmark mix | at least 1600 tuples per 1000 cycles | 1780 | 25ad025, runs/bench-1.rst |
-| Wakeup to first tuple | at most 6 cycles | 5 | 25ad025, runs/bench-1.rst |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12; 99.5% and 99.5%; 29 of 30 and 19 of 20 | 25ad025, runs/bench-1.rst |
-| Setup slack, SS, placed, ideal clocks | 0 ps at sign-off | +16.5 ps | 05d53ba, runs/place-1.rst |
-| Setup and hold, routed, extracted, own STA | 0 ps at sign-off | setup -22.6 ps (slow), hold -5.1 ps (fast); sign-off timing not run | eb008a5, runs/cts-1.rst |
-| Outline | 1.2 : 1 | 191.75 x 159.84 um | 05d53ba, runs/place-1.rst |
-| Utilization | 50% at floorplan | 50.0% at floorplan, 53.2% placed | 05d53ba, runs/place-1.rst |
-| SLVT share of instances | at most 25% | 8.3% placed | 05d53ba, runs/place-1.rst |
-| Logic cells | 100,000 ceiling (planned 52,600) | 52,582 | d8ef694, runs/sizing.rst |
-| Scan shift, eight chains | every chain returns the pattern | 8 of 8 | 05d53ba, runs/place-1.rst |
-| Four-state reset check | no control output unknown after reset | 7 of 7 groups | b4ff93c, runs/bench-1.rst |
-| Static IR drop per rail | at most 3% | not yet measured | |
-| M7 and M6 straps | at most 30% and 20% of tracks | 14.3% and 14.4% | 05d53ba, runs/place-1.rst |
-| Keep-out, 20 um north-east | no cells, no M1..M4 | none placed (no routing yet) | 05d53ba, runs/place-1.rst |
-| Stack | no shape above M7 | none above M7 | eb008a5, runs/cts-1.rst |
+| Throughput, benchmark mix | at least 1600 tuples per 1000 cycles | 1777 | eaaa71f, `make test` (runs/route-2.rst) |
+| Wakeup to first tuple | at most 6 cycles | 5 (four returns at one edge included) | eaaa71f, `make test` (runs/route-2.rst) |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12; 99.5% and 99.5%; 29 of 30 and 19 of 20 | eaaa71f, `make test` (runs/route-2.rst) |
+| Setup and hold, sign-off, both modes, every corner | 0 ps | setup +5.7 ps, hold +1.4 ps; SIGNOFF PASS | 3be9e2b, run isu, runs/signoff.csv |
+| Setup and hold, own STA, extracted | 0 ps | setup +5.7 ps (slow), hold +1.4 ps (fast) | 3be9e2b, run isu, runs/route-2.rst |
+| Outline | 1.2 : 1, fixed at RTL freeze | 192.08 x 160.11 um | 741b7f9, run isu, runs/route-2.rst |
+| Utilization | 50% at floorplan | 50.0% at floorplan, 57.3% final | 3be9e2b, run isu, runs/route-2.rst |
+| SLVT share of instances | at most 25% | 6.9% final | 3be9e2b, run isu, runs/route-2.rst |
+| Logic cells | 100,000 ceiling (planned 50,000) | 53,533 at synthesis | 36478e0, run isu, runs/route-2.rst |
+| Scan shift, eight chains | every chain returns the pattern | 8 of 8 on the final netlist | 3be9e2b, run isu, runs/route-2.rst |
+| Four-state reset check | no control output unknown after reset | 7 of 7 groups | 3be9e2b, run isu, runs/route-2.rst |
+| Static IR drop per rail | at most 3% | 1.90% (VDD), 1.62% (VSS), at 41.5 mW | 3be9e2b, run isu, runs/signoff.csv |
+| M7 and M6 straps | at most 30% and 20% of tracks | 14.2% and 14.4% | 3be9e2b, run isu, runs/route-2.rst |
+| Keep-out, 20 um north-east | no cells, no M1..M4 | no cell, pin or M1..M4 shape | 3be9e2b, run isu, runs/route-2.rst |
+| Stack | no shape above M7 | none above M7 | 3be9e2b, run isu, runs/route-2.rst |
+| DRC and LVS | as a stock block | pass (DRC on 68 of 340 windows; LVS traced to cell pins) | 3be9e2b, run isu, runs/signoff.csv |
 
 ## Building
 
