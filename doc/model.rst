@@ -35,8 +35,9 @@ specification's edge table. The model holds the following:
   cycle, with the line in its line buffer two cycles after the lookup starts
 * 16 staging slots per pipe, allocated lowest first and freed after the last
   read
-* the select over all warps with rotating priority, one grant a cycle, among ready
-  warps whose pipe's issue queue has room
+* the select, one grant a cycle: a pick per pipe with rotating priority among
+  ready warps whose pipe's issue queue has room, the grant alternating between
+  the pipes when both have a pick
 * the issue path, which reads one word a cycle per pipe and streams clauses
   back to back, with the word at the pipe two edges after its read
 * the four return ports, each carrying one return an edge, and one branch
@@ -117,7 +118,11 @@ Results
 Wakeup latency is the same with every stager setting. A lone wakeup, with its
 clause staged and its pipe idle, takes 4 edges from the return's sample to the
 first word's transfer. With two wakeups in one cycle on idle pipes, the second
-takes 5.
+takes 5. With four returns in one cycle, three for one-tuple clauses on pipe 0
+and one on pipe 1, the pipe-1 clause takes 4, against 7 with the single pick
+over all warps that the model had before (Humanes-ISU design review, R22). The
+benchmark mix then gives 1812 tuples per 1000 cycles, one less than the
+figures below, which were taken with the single pick.
 
 The first draft of the stager, with two line buffers and a decode cycle of its own, was run with ``python3 model/isu_model.py --line-buffers 2 --decode-cycle``.
 
