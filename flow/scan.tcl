@@ -183,6 +183,31 @@ dict for {clock flops} $domains {
             set order [lreverse $order]
         }
 
+        # The scan input's minimum delay counts from the early arrival at the reference register, and a gated
+        # flop's clock comes up to 70 ps later at the slow corner (scan_in[2] missed hold by 12.8 ps so). The
+        # chain therefore starts on the ungated flop nearest its scan input.
+        if {[scan_clock_gate [lindex $order 0]] ne ""} {
+            set nearest -1
+            set nearest_distance 0
+            set position 0
+            foreach inst $order {
+                if {[scan_clock_gate $inst] eq ""} {
+                    set box [$inst getBBox]
+                    set distance [expr {abs([$in_box xMin] - [$box xMin]) + abs([$in_box yMin] - [$box yMin])}]
+                    if {$nearest < 0 || $distance < $nearest_distance} {
+                        set nearest $position
+                        set nearest_distance $distance
+                    }
+                }
+                incr position
+            }
+            if {$nearest > 0} {
+                set order [linsert [lreplace $order $nearest $nearest] 0 [lindex $order $nearest]]
+            } else {
+                utl::warn FLW 315 "scan: chain $chain has no ungated flop to start on"
+            }
+        }
+
         for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
             if {![dict exists $sync_first [[lindex $order $last] getName]]} {
                 break
