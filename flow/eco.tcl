@@ -34,7 +34,7 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 utl::report [format "eco: routed design, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 
-# setup and hold repair by threshold-voltage swaps alone
+# setup, hold and slew repair by threshold-voltage swaps alone
 # A swap keeps the cell's outline and pins, so the routing stands as it is. Rerouting after buffer
 # insertion reran the whole detailed route with fillers and decaps in new places.
 set before {}
@@ -46,46 +46,29 @@ foreach inst [$block getInsts] {
 # swaps, and scripts/apply_swaps.py makes them on the routed database.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
 
-# The swap move may also change a cell's size (BUFx2 SLVT to BUFx3 LVT), which the routing cannot take, so
-# such a cell keeps its size and gets only the new threshold voltage.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        continue
+proc swap_master {master faster} {
+    if {$faster} {
+        set steps {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+    } else {
+        set steps {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
     }
-    set old [dict get $before $name]
-    set master [[$inst getMaster] getName]
-    if {$master eq $old || [[$inst getMaster] getWidth] == [[[ord::get_db] findMaster $old] getWidth]} {
-        continue
-    }
-    regexp {_ASAP7_75t_[A-Z]+$} $master vt
-    regsub {_ASAP7_75t_[A-Z]+$} $old $vt same_size
-    if {[[ord::get_db] findMaster $same_size] eq "NULL"} {
-        set same_size $old
-    }
-    replace_cell $name $same_size
-    utl::report "eco: $name kept its size, $master given as $same_size"
-}
-
-# hold repair by swaps to a slower threshold voltage, a step at a time, on the data cell of each failing path
-# that has the most setup slack. Paths found by one search are invalid after the next one, so every path is
-# taken down to pin names before any slack is read.
-proc slower_master {master} {
-    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    foreach {from to} $steps {
         if {[string match *$from $master]} {
-            return [string range $master 0 end-[string length $from]]$to
+            set target [string range $master 0 end-[string length $from]]$to
+            if {[get_lib_cells -quiet */$target] ne ""} {
+                return $target
+            }
         }
     }
     return ""
 }
 
-set hold_target 5.0
-set setup_guard 30.0
-for {set round 1} {$round <= 8} {incr round} {
+# output pins of the data cells on each path under a slack, as names: a path found by one search is
+# invalid after the next one
+proc path_outputs {delay slack} {
     set paths {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_target] {
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -slack_max $slack] {
         set start [get_full_name [get_property $end startpoint]]
         set names {}
         set data 0
@@ -101,25 +84,98 @@ for {set round 1} {$round <= 8} {incr round} {
         }
         lappend paths $names
     }
+    return $paths
+}
+
+proc pin_inst {name} {
+    return [[sta::sta_to_db_pin [get_pins $name]] getInst]
+}
+
+# drivers of the nets whose worst pin is within a margin of its slew limit at either corner
+proc slew_drivers {margin} {
+    set drivers {}
+    foreach scene {slow fast} {
+        utl::teeStringBegin
+        report_check_types -max_slew -max_count 1000 -scenes $scene
+        set text [utl::teeStringEnd]
+        foreach line [split $text "\n"] {
+            if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)$} $line -> name limit slew slack]} {
+                continue
+            }
+            if {$slack >= $margin} {
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL"} {
+                dict set drivers [[$driver getInst] getName] $slack
+            }
+        }
+    }
+    return $drivers
+}
+
+# setup: each cell on a failing path one threshold voltage faster, where its hold slack allows
+set setup_target 5.0
+set hold_guard 15.0
+for {set round 1} {$round <= 6} {incr round} {
+    set paths [path_outputs max $setup_target]
     if {![llength $paths]} {
         break
     }
+    set round_swaps {}
+    foreach names $paths {
+        foreach name $names {
+            set inst [pin_inst $name]
+            if {[dict exists $round_swaps [$inst getName]] || [[$inst getMaster] isSequential]} {
+                continue
+            }
+            set target [swap_master [[$inst getMaster] getName] 1]
+            if {$target ne "" && [sta::pin_property [get_pins $name] slack_min] > $hold_guard} {
+                dict set round_swaps [$inst getName] $target
+            }
+        }
+    }
+    dict for {name target} $round_swaps {
+        replace_cell $name $target
+    }
+    utl::report [format "eco: setup round %d, %d endpoints under %.1f ps, %d swaps, worst setup %.1f ps, worst hold %.1f ps" \
+        $round [llength $paths] $setup_target [dict size $round_swaps] [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {![dict size $round_swaps]} {
+        break
+    }
+}
 
+# hold: on each failing path, the data cell with the most setup slack one threshold voltage slower,
+# unless its net is near its slew limit
+set hold_target 5.0
+set setup_guard 30.0
+set slew_guard 30.0
+for {set round 1} {$round <= 8} {incr round} {
+    set paths [path_outputs min $hold_target]
+    if {![llength $paths]} {
+        break
+    }
+    set tight [slew_drivers $slew_guard]
     set round_swaps {}
     foreach names $paths {
         set best ""
         set best_slack $setup_guard
         foreach name $names {
-            set pin [get_pins $name]
-            set inst [[sta::sta_to_db_pin $pin] getInst]
-            if {[dict exists $round_swaps [$inst getName]] || [[$inst getMaster] isSequential]} {
+            set inst [pin_inst $name]
+            if {[dict exists $round_swaps [$inst getName]] || [dict exists $tight [$inst getName]]
+                || [[$inst getMaster] isSequential]} {
                 continue
             }
-            set target [slower_master [[$inst getMaster] getName]]
-            if {$target eq "" || [get_lib_cells -quiet */$target] eq ""} {
+            set target [swap_master [[$inst getMaster] getName] 0]
+            if {$target eq ""} {
                 continue
             }
-            set slack [sta::pin_property $pin slack_max]
+            set slack [sta::pin_property [get_pins $name] slack_max]
             if {$slack > $best_slack} {
                 set best_slack $slack
                 set best [list [$inst getName] $target]
@@ -134,6 +190,35 @@ for {set round 1} {$round <= 8} {incr round} {
     }
     utl::report [format "eco: hold round %d, %d endpoints under %.1f ps, %d swaps, worst setup %.1f ps, worst hold %.1f ps" \
         $round [llength $paths] $hold_target [dict size $round_swaps] [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {![dict size $round_swaps]} {
+        break
+    }
+}
+
+# slew: the driver of each net near its limit one threshold voltage faster, where its hold slack allows
+# Slew is repaired at global route on estimated parasitics, and 24 pins of run clean-2 came out 8 ps
+# over the fast corner's 320 ps on the extraction.
+set slew_margin 10.0
+for {set round 1} {$round <= 4} {incr round} {
+    set drivers [slew_drivers $slew_margin]
+    if {![dict size $drivers]} {
+        break
+    }
+    set round_swaps {}
+    dict for {name slack} $drivers {
+        set inst [$block findInst $name]
+        set target [swap_master [[$inst getMaster] getName] 1]
+        set hold [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+            sta::pin_property $pin slack_min}]]
+        if {$target ne "" && $hold > $hold_guard} {
+            dict set round_swaps $name $target
+        }
+    }
+    dict for {name target} $round_swaps {
+        replace_cell $name $target
+    }
+    utl::report [format "eco: slew round %d, %d drivers within %.1f ps of the limit, %d swaps, worst setup %.1f ps, worst hold %.1f ps" \
+        $round [dict size $drivers] $slew_margin [dict size $round_swaps] [sta::worst_slack -max] [sta::worst_slack -min]]
     if {![dict size $round_swaps]} {
         break
     }

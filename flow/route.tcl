@@ -29,9 +29,10 @@ utl::teeFileEnd
 
 # slew, setup and hold repair on the global routes
 # The first pass left 35 slew misses and -22.6 ps of setup after extraction, and the 5 ps hold margin was
-# used up between estimated and extracted parasitics, so both margins are wider here.
+# used up between estimated and extracted parasitics, so both margins are wider here. An 89-load net that
+# the estimate kept under 288 ps read 328 ps at the fast corner on the extraction, against 320.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization $::env(CORE_UTILIZATION_MAX)
+repair_design -slew_margin 20 -cap_margin 10 -max_utilization $::env(CORE_UTILIZATION_MAX)
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization $::env(CORE_UTILIZATION_MAX)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # The staging write-data pins need about 110 ps of data delay at the fast corner behind a word
