@@ -70,7 +70,9 @@ module isu_tb_l2 (
     edge_count = 0;
     requests = 0;
     peak_outstanding = 0;
-    reset_history = 8'hff;
+    // The power-on reset is low from time zero, so the model starts in reset too. Started out of reset, it
+    // scored a request that random start values put on the port before the synchronizer had a value.
+    reset_history = 8'h00;
     l2_req_ready = 0;
     l2_fill_valid = 0;
     l2_fill_data = '0;
