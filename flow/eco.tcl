@@ -241,3 +241,22 @@ utl::report "eco: $swapped cells swapped to another threshold voltage"
 report_round "after the repair, extracted"
 utl::report [format "eco: after the repair, worst setup %.1f ps, worst hold %.1f ps" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# hold misses that no swap mended, for the delay cells of flow/eco_insert.tcl
+set holds {}
+foreach scene {slow fast} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+        set name [get_full_name [get_property $end endpoint]]
+        if {![dict exists $holds $name]} {
+            dict set holds $name {slow 0 fast 0}
+        }
+        dict set holds $name $scene [expr {[get_property $end slack]}]
+    }
+}
+set holds_file [open $::env(RESULTS_DIR)/6_eco_holds.txt w]
+dict for {name slacks} $holds {
+    puts $holds_file [format "%s %.2f %.2f %.2f" $name [dict get $slacks slow] [dict get $slacks fast] \
+        [sta::pin_property [get_pins $name] slack_max]]
+}
+close $holds_file
+utl::report "eco: [dict size $holds] hold misses left for delay cells"
