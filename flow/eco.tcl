@@ -119,7 +119,8 @@ proc slew_drivers {margin} {
     return $drivers
 }
 
-# setup: each cell on a failing path one threshold voltage faster, where its hold slack allows
+# setup: each cell on a failing path one threshold voltage faster, the launching flop included, where its
+# hold slack allows
 set setup_target 5.0
 set hold_guard 15.0
 for {set round 1} {$round <= 6} {incr round} {
@@ -131,7 +132,7 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach names $paths {
         foreach name $names {
             set inst [pin_inst $name]
-            if {[dict exists $round_swaps [$inst getName]] || [[$inst getMaster] isSequential]} {
+            if {[dict exists $round_swaps [$inst getName]]} {
                 continue
             }
             set target [swap_master [[$inst getMaster] getName] 1]
