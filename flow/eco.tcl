@@ -151,8 +151,10 @@ for {set round 1} {$round <= 6} {incr round} {
     }
 }
 
-# hold: on each failing path, the data cell with the most setup slack one threshold voltage slower,
-# unless its net is near its slew limit
+# hold: on each failing path, the data cell with the most setup slack one threshold voltage slower, the
+# launching flop included, unless its net is near its slew limit
+# In run clean-3 a staging write-data pin kept -2.4 ps at the fast corner with every gate of its path
+# already RVT, and only its launching flop, with 315 ps of setup slack, had a slower twin.
 set hold_target 5.0
 set setup_guard 30.0
 set slew_guard 30.0
@@ -168,8 +170,7 @@ for {set round 1} {$round <= 8} {incr round} {
         set best_slack $setup_guard
         foreach name $names {
             set inst [pin_inst $name]
-            if {[dict exists $round_swaps [$inst getName]] || [dict exists $tight [$inst getName]]
-                || [[$inst getMaster] isSequential]} {
+            if {[dict exists $round_swaps [$inst getName]] || [dict exists $tight [$inst getName]]} {
                 continue
             }
             set target [swap_master [[$inst getMaster] getName] 0]
