@@ -47,7 +47,7 @@ PLACE_INPUTS = flow/open.tcl flow/place.tcl $(wildcard flow/scan.tcl)
 REPORT_INPUTS = flow/report_place.tcl scripts/check_floorplan.py flow/config.mk
 CTS_INPUTS = flow/open.tcl flow/cts.tcl flow/clock_balance.tcl scripts/clock_report.tcl scripts/hold_buffers.tcl scripts/clock_trace.tcl constraints/isu.sdc
 ROUTE_INPUTS = flow/open.tcl flow/route.tcl constraints/isu.sdc
-ECO_INPUTS = flow/open.tcl flow/eco.tcl scripts/apply_swaps.py flow/eco_insert.tcl constraints/isu.sdc
+ECO_INPUTS = flow/open.tcl flow/eco.tcl scripts/apply_swaps.py constraints/isu.sdc
 FINAL_INPUTS = flow/open.tcl flow/finish.tcl scripts/clock_report.tcl scripts/check_stack.py constraints/isu.sdc
 STAGES = PLATFORM SYNTH FLOORPLAN PDN PLACE REPORT CTS ROUTE ECO FINAL
 $(foreach stage,$(STAGES),$(shell $(PYTHON) scripts/stamp.py $(STAMPS)/$(stage).sha $($(stage)_INPUTS)))
@@ -103,8 +103,7 @@ eco: $(BUILD)/6_eco.odb
 $(BUILD)/6_eco.odb: $(BUILD)/6_route.odb $(STAMPS)/ECO.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(OPENROAD_PYTHON) scripts/apply_swaps.py --odb $(BUILD)/6_route.odb --swaps $(BUILD)/6_eco_swaps.txt \
-		--out $(BUILD)/6_eco_swapped.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_insert.tcl RUN_LOG_NAME_STEM=6_eco_insert
+		--out $(BUILD)/6_eco.odb
 
 PYTHON_EXE ?= python3
 

@@ -487,9 +487,9 @@ route       global route, design repair with a 20% slew margin, setup
             repair at 15 ps, hold repair at 15 ps, setup repair at 10 ps
             that keeps the hold buffers, fill, detailed route
 eco         OpenRCX extraction, setup, hold and slew repair by swaps of
-            threshold voltage at one size, made on the routed database by
-            ``scripts/apply_swaps.py``, then a hold buffer in place of
-            fillers ahead of each endpoint that no swap mends
+            threshold voltage at one size, clock buffers included for hold
+            misses that no data cell can mend, made on the routed database
+            by ``scripts/apply_swaps.py``
 final       database, netlist, SPEF, clock report, GDS and stack check
 views       abstract LEF, a timing model a corner, netlist, SPEF, SDC, GDS
 ==========  ==============================================================
@@ -497,10 +497,9 @@ views       abstract LEF, a timing model a corner, netlist, SPEF, SDC, GDS
 The ECO stage changes no outline and no pin, so the routing stands as it is.
 The swaps are found in an OpenROAD session but made on the routed database by
 a script, because the global router in that session drops the wires of every
-net on a swapped cell. Most hold buffers are placed in the route stage,
-because a detailed route after a buffered ECO runs over the whole design
-again. The ECO's own delay cells are for the few endpoints that remain, and
-they take the place of fillers so that no other cell moves. Each
+net on a swapped cell. Hold buffers are placed in the route stage, because a
+detailed route after a buffered ECO runs over the whole design again (over an
+hour at this size). Each
 timing model is written in a session of its own with only its corner loaded,
 and with the port drivers left out, so that the clock port's driver is not
 counted into every arc.

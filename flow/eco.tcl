@@ -152,9 +152,7 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 
 # hold: on each failing path, the data cell with the most setup slack one threshold voltage slower, the
-# launching flop included, unless its net is near its slew limit
-# In run clean-3 a staging write-data pin kept -2.4 ps at the fast corner with every gate of its path
-# already RVT, and only its launching flop, with 315 ps of setup slack, had a slower twin.
+# launching flop included where a slower twin is loaded, unless its net is near its slew limit
 set hold_target 5.0
 set setup_guard 30.0
 set slew_guard 30.0
@@ -194,6 +192,111 @@ for {set round 1} {$round <= 8} {incr round} {
         $round [llength $paths] $hold_target [dict size $round_swaps] [sta::worst_slack -max] [sta::worst_slack -min]]
     if {![dict size $round_swaps]} {
         break
+    }
+}
+
+# hold: clock skew where no data cell is left to slow
+# For an endpoint still under 0 ps, the two buffers ahead of its clock pin go one threshold voltage faster,
+# and then the launching register's three, up to its clock gate, one slower. A buffer is swapped only
+# where every register that it clocks keeps the guard on the side that the swap takes from. In run clean-3 a
+# staging write-data pin kept -2.4 ps with every data cell already RVT and the flops at their only threshold
+# voltage.
+proc clock_buffers {pin} {
+    set buffers {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        lappend buffers [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $buffers
+}
+
+# registers and macros below a clock buffer, through further buffers
+proc clock_sinks {buffer} {
+    set sinks {}
+    set nets [list [[$buffer findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks [list $inst $net]
+            }
+        }
+    }
+    return $sinks
+}
+
+# whether every register below a buffer keeps the guard when its clock comes earlier or later
+proc skew_allowed {buffer earlier guard} {
+    foreach sink [clock_sinks $buffer] {
+        lassign $sink inst clock_net
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [$iterm getNet] eq $clock_net || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+                continue
+            }
+            # scan_en is held constant in both sign-off modes, so the flow's timing of SE is left out here
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "" || [[$iterm getMTerm] getName] eq "SE"} {
+                continue
+            }
+            set input [$iterm isInputSignal]
+            set slack [sta::pin_property $pin [expr {$input == $earlier ? "slack_max" : "slack_min"}]]
+            if {$slack ne "" && $slack < $guard} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+set skew_guard 5.0
+foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    lappend skew_paths [list [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]]
+}
+if {[info exists skew_paths]} {
+    foreach skew_path $skew_paths {
+        lassign $skew_path end_name start_name
+        set end_pin [get_pins $end_name]
+        set end_inst [[sta::sta_to_db_pin $end_pin] getInst]
+        set candidates {}
+        foreach iterm [$end_inst getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [string match *clk* [string tolower [[$iterm getMTerm] getName]]]} {
+                foreach buffer [lrange [clock_buffers [get_pins [$end_inst getName]/[[$iterm getMTerm] getName]]] 0 1] {
+                    lappend candidates [list $buffer 1]
+                }
+                break
+            }
+        }
+        set start_pin [get_pins -quiet $start_name]
+        if {$start_pin ne "" && [sta::pin_property $start_pin direction] eq "input"} {
+            foreach buffer [lrange [clock_buffers $start_pin] 0 2] {
+                lappend candidates [list $buffer 0]
+            }
+        }
+        foreach candidate $candidates {
+            lassign $candidate buffer earlier
+            if {$buffer eq "" || [sta::pin_property $end_pin slack_min] >= $hold_target} {
+                continue
+            }
+            set target [swap_master [[$buffer getMaster] getName] $earlier]
+            if {$target eq "" || ![skew_allowed $buffer $earlier $skew_guard]} {
+                continue
+            }
+            replace_cell [$buffer getName] $target
+            utl::report [format "eco: clock buffer %s to %s for %s, hold %.1f ps" [$buffer getName] $target $end_name \
+                [sta::pin_property $end_pin slack_min]]
+        }
     }
 }
 
@@ -244,7 +347,7 @@ report_round "after the repair, extracted"
 utl::report [format "eco: after the repair, worst setup %.1f ps, worst hold %.1f ps" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# hold misses that no swap mended, for the delay cells of flow/eco_insert.tcl
+# hold misses that no swap mended
 set holds {}
 foreach scene {slow fast} {
     foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
@@ -261,4 +364,4 @@ dict for {name slacks} $holds {
         [sta::pin_property [get_pins $name] slack_max]]
 }
 close $holds_file
-utl::report "eco: [dict size $holds] hold misses left for delay cells"
+utl::report "eco: [dict size $holds] hold misses left"
