@@ -122,7 +122,7 @@ the group that it drives, and the 19 SRAM clock pins hang on that tree. The
 chip's tree drives the pin alone. The insertion delay below is the arrival at
 the register clock pins after the edge at the block's clock pin, midway
 between the early and the late arrival under the 5% derate. It was taken by
-the clock report on the final database of run ``clean-1`` with extracted
+the clock report on the final database of run ``clean-3`` with extracted
 parasitics, with the 4x buffer of the constraints driving each clock pin.
 
 .. list-table::
@@ -140,38 +140,38 @@ parasitics, with the 4x buffer of the constraints driving each clock pin.
    * - ``clk``
      - slow (SS, 0.63 V, 100 C)
      - 11,472
-     - 342.3
-     - 365.4
-     - 394.9
-     - 52.6
-     - 29.5
+     - 339.4
+     - 370.4
+     - 407.2
+     - 67.8
+     - 36.8
    * - ``clk``
      - fast (FF, 0.77 V, 0 C)
      - 11,472
-     - 204.1
-     - 219.3
-     - 244.6
-     - 40.5
-     - 25.3
+     - 203.1
+     - 222.4
+     - 247.9
+     - 44.8
+     - 25.5
    * - ``ring_clk``
      - slow (SS, 0.63 V, 100 C)
      - 143
-     - 66.4
+     - 67.0
      - 68.6
-     - 71.5
-     - 5.1
-     - 2.9
+     - 70.3
+     - 3.3
+     - 1.7
    * - ``ring_clk``
      - fast (FF, 0.77 V, 0 C)
      - 143
-     - 38.9
-     - 41.3
-     - 44.1
-     - 5.3
-     - 2.9
+     - 39.1
+     - 41.0
+     - 42.7
+     - 3.6
+     - 1.8
 
-The 19 SRAM clock pins arrive between 359.0 and 398.6 ps (slow) and between
-213.3 and 251.0 ps (fast).
+The 19 SRAM clock pins arrive between 355.0 and 383.0 ps (slow) and between
+209.6 and 227.7 ps (fast).
 
 The port budgets count from the registers' mean arrival, which the table
 gives at each corner. A budget therefore holds at the top level when a
@@ -545,7 +545,7 @@ worst setup and hold slack. A model slack more than 10 ps better than the
 flat block's, or more than 20 ps worse, fails ``make views``, since a model
 that reads better hides a miss from the chip.
 
-On the final database of run ``clean-1`` the differences, model less flat
+On the final database of run ``clean-3`` the differences, model less flat
 block, over the nine port groups were:
 
 .. list-table::
@@ -558,24 +558,24 @@ block, over the nine port groups were:
      - Output setup (ps)
      - Output hold (ps)
    * - slow
-     - -17.7 to +0.9
-     - -4.8 to +3.1
-     - 0.0 to +5.1
-     - 0.0 to +5.6
+     - -7.5 to +0.8
+     - -0.6 to +5.7
+     - -0.3 to +0.7
+     - 0.0 to +1.1
    * - fast
-     - -6.0 to +2.1
-     - -2.0 to +3.5
-     - -2.6 to +0.5
-     - 0.0 to +1.7
+     - -1.6 to +3.5
+     - -0.1 to +3.8
+     - -3.9 to 0.0
+     - -2.3 to 0.0
 
-The worst optimism is +5.6 ps (hold of the pipe 1 outputs, slow) and +3.5 ps at
-the fast corner, where hold binds. The worst pessimism is the setup of the
-launch inputs at the slow corner, -17.7 ps.
+The worst optimism is +5.7 ps (hold of the retire inputs, slow) and +3.8 ps at
+the fast corner, where hold binds, on the same inputs. The worst pessimism is
+the setup of the retire inputs at the slow corner, -7.5 ps.
 
-The model sees each port's wire inside the block as a lumped pin capacitance
-(15.5 fF on a west output, 20.8 fF on ``clk``), while in the flat block the
-buffer drives the wire's resistance too, and the clock pin's transition then
-differs between the two. The chip should keep the optimism above as margin.
+The model sees each input's wire inside the block as a lumped pin
+capacitance (19.6 fF on ``clk`` in the slow model), while in the flat block
+the buffer drives the wire's resistance too, and the clock pin's transition
+then differs between the two. The chip should keep the optimism above as margin.
 
 No model is written for mode ``shift``. Shift timing is the block's own
 sign-off in that mode, with ``isu_shift.sdc``, and at the chip the scan ports

@@ -1,0 +1,159 @@
+Third clean rebuild (run clean-3)
+=================================
+
+Run ``clean-3`` is the third attempt at the misses of run ``clean-2``. Each fix
+below was tried on run ``clean-2``'s routed database or its gate-level runs
+before the rebuild.
+
+Fixes
+-----
+
+Gate-level start from seed1. The L2 model of the testbench, not the design,
+was at fault. Its reset history started at "out of reset", while ``rst_n`` is
+low from time zero. With seed1 the final netlist started with
+``u_reset_sync.stage`` and ``u_reset_sync.reset`` at 0 and
+``u_frontend.u_cache.request_valid_q`` at 1, so ``l2_req_valid`` was high at
+the second edge, before the synchronizer's output had a value, and the model
+scored a request for the random address on the port. The interface allows
+exactly this: the domain is in reset from edge a + 1, and a transfer at edge a
+or a + 1 is taken and then cleared by the reset. The three flops have no clock
+gate or buffer between them and ``clk``, so neither a race nor a gated clock
+was involved. Verilator seeds each variable's start value from the run's seed
+and the variable's scope, and the flattened netlist names its flops afresh in
+every run, so one seed gives each netlist another start. The RTL bench built
+the same way failed 13 of 40 random starts in the same way. The model now
+starts in reset (d7d28fa), and ``make bench`` passes.
+
+Hold at ``scan_in[2]``. Each chain now starts on the ungated flop nearest its
+scan input (de0b914), since a flop behind a clock gate takes its clock up to
+70 ps after the reference register at the slow corner.
+
+Delay cells in the ECO. A step that put the shortest hold buffer covering a
+miss in place of fillers next to the endpoint, so that no other cell moved,
+and routed again, was tried (95449f0). On run ``clean-2``'s database it chose
+an HB1xp67 for ``scan_in[2]``, and a new extraction of the result read setup
++9.1 ps and hold +4.5 ps. The detailed route after it ran over the whole
+design, though: pin access took 15 minutes, and the router went from 845
+violations to none in 69 minutes at 4 threads. On run ``clean-3``'s database
+(below) it stopped after 8 minutes at 8 threads on a pin that the ECO had not
+touched::
+
+  [ERROR DRT-1231] Pin u_frontend.u_staging.g_pipe\[0\].g_slot\[8\].warp_q\[2\]$_DFF_P_/SE does not have access point
+
+The step was taken out again (38ba395), since it costs as much as the route
+stage.
+
+Setup after the ECO. The swap move of ``repair_timing`` resized a cell, which
+the routed database cannot take. The ECO now makes its own swaps: every cell on
+a path under 5 ps goes one threshold voltage faster, at the same size, where
+the hold slack at its output is over 15 ps (970ff62, 80eae91). On run
+``clean-2``'s routed database this took setup from -17.4 ps to +10.0 ps with
+134 swaps in two rounds, and the hold swaps that follow left setup there.
+
+Slew. The 24 pins over the fast corner's 320 ps limit all sit on one net
+(``net10417``, 89 loads, BUFx10 LVT driver). A faster driver of the same size
+brought them from 328 to 325 ps, so the margin of the slew repair at global
+route goes from 10% to 20% (970ff62), and the ECO swaps drivers of nets within
+10 ps of the limit. Hold swaps leave cells whose nets are within 30 ps of it.
+
+Build
+-----
+
+``make route NUM_CORES=8`` ran on a fresh clone at 970ff62 with an empty build
+folder, and ``make signoff NUM_CORES=8`` then went on from the ECO on the same
+build at 38ba395. Between the two commits only the ECO's script, the Makefile's
+ECO rule, the testbench and the documents changed, and the stage inputs are
+compared by content, so every stage up to routing stood. The RTL is that of run
+``clean-2``, and synthesis gave the same 59,505 cells (54,085 logic cells).
+
+The scan stage stitched 8 chains (7 of 1,638 or 1,639 flops on ``clk``, 143
+on ``ring_clk``), each starting on an ungated flop, with 48.2 mm of hops. At
+the tree stage the register skew read 49.6 ps (slow) and 36.7 ps (fast), the
+19 SRAM clock pins lay within 16.2 ps of the registers' mean, and the tree
+stage left 1,384 hold buffers::
+
+  clock     pins       corner  count      min     mean      max     skew  from mean
+  clk       registers  fast    11472    227.7    241.6    264.4     36.7       22.8
+  clk       registers  slow    11472    384.6    405.6    434.2     49.6       28.6
+  clk       sram       slow       19    389.3    402.4    413.8     24.4       16.2
+
+Global route had no overflow at 22.3% use. Setup read -36.3 ps on the global
+routes, and hold -5.4 ps at the fast corner on SRAM write data. Hold repair
+inserted 1,878 buffers, and the setup repairs around it left -4.4 ps on the
+estimate (``u_backend.u_warp_table.g_entry[55].state[2]``). Detailed routing
+took 78 minutes (violations 29,595, 6,000, 5,259, 319, 37, 2, 2 and 0).
+
+ECO
+---
+
+The first ECO at 80eae91 read setup -14.6 ps and hold -6.0 ps on the routed
+design's own extraction. The worst setup endpoints were the pipe 0 staging
+read address (``u_pipe0_lo.u_macro/raddr_in[6]``) and an issue-queue flight
+slot, and the worst hold ones the pipe 1 staging write data
+(``u_pipe1_lo.u_macro/wdata_in[45]``, fast). One round of setup swaps (43
+cells) reached +7.2 ps, and three rounds of hold swaps (125 cells) left
+``wdata_in[1]`` at -2.4 ps, with every gate on its path already RVT::
+
+  u_frontend.u_stager1.g_buffer[1].low_q[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)     233.3   setup slack at the pin 314.8
+  _070250_/Y (AND3x1_ASAP7_75t_R)                                               248.5
+  _070251_/Y (AOI21x1_ASAP7_75t_R)                                              253.6
+  _070255_/Y (AO21x1_ASAP7_75t_R)                                               265.0
+  _070256_/Y (AO32x1_ASAP7_75t_R)                                               293.8
+  u_frontend.u_staging.u_pipe1_lo.u_macro/wdata_in[1]                           296.6   required 249.1 + 50.0 hold = 299.1
+  slack (fast corner)                                                            -2.4
+
+The flop has no RVT twin in the loaded libraries, since the platform loads its
+flops in LVT alone. The ECO at 38ba395 therefore swaps clock buffers where no
+data cell is left. The SRAM's own leaf buffer and the balancing buffer ahead
+of it went from LVT to SLVT, which brings the macro's write clock earlier and
+took the pin to +1.5 ps, with setup still at +7.2 ps::
+
+  eco: clock buffer clkbuf_sram_u_frontend_u_staging_u_pipe1_lo_u_macro_wclk10860 to BUFx8_ASAP7_75t_SL for u_frontend.u_staging.u_pipe1_lo.u_macro/wdata_in[1], hold -0.4 ps
+  eco: clock buffer clkbal_leaf_1_26511297 to BUFx4_ASAP7_75t_SL for u_frontend.u_staging.u_pipe1_lo.u_macro/wdata_in[1], hold 1.5 ps
+  eco: 123 cells swapped to another threshold voltage
+  eco: after the repair, worst setup 7.2 ps, worst hold 1.5 ps
+  eco: 0 hold misses left
+
+The final database's clock report, with the swaps in::
+
+  clock     pins       corner  count      min     mean      max     skew  from mean
+  clk       registers  fast    11472    203.1    222.4    247.9     44.8       25.5
+  clk       registers  slow    11472    339.4    370.4    407.2     67.8       36.8
+  clk       sram       fast       19    209.6    219.3    227.7     18.0       12.7
+  clk       sram       slow       19    355.0    369.4    383.0     28.0       15.4
+  ring_clk  registers  fast      143     39.1     41.0     42.7      3.6        1.8
+  ring_clk  registers  slow      143     67.0     68.6     70.3      3.3        1.7
+
+Register skew on the extraction (67.8 ps slow) is wider than the tree stage's
+estimate (49.6 ps) and than run ``clean-1``'s 52.6 ps. The final design holds
+3,262 hold buffers.
+
+Sign-off
+--------
+
+Every check passed. The run's verdict was SIGNOFF FAIL only because the four
+rows that ``signoff/pending`` still held for the misses of run ``clean-2`` had
+nothing left under them::
+
+  FAIL  electrical   13 of 14 items passed
+        fail pending/slew/*: nothing fails under the pending row isu:electrical:slew/*: remove the row
+  FAIL  slack        36 of 38 items passed
+        fail pending/setup/func/SS: nothing fails under the pending row isu:slack:setup/func/SS: remove the row
+        fail pending/hold/*: nothing fails under the pending row isu:slack:hold/*: remove the row
+  FAIL  gatesim      24 of 25 items passed
+        fail pending/final/*: nothing fails under the pending row isu:gatesim:final/*: remove the row
+
+Setup was +7.2 ps and hold +1.5 ps over both modes and every corner, the 24
+gate-level runs of each netlist passed from all four starts, the static drop
+was 1.48% on VDD and 1.37% on VSS at 42.3 mW (estimate), the cell area
+9,287.5 um2 and the wire length 474,650 um. The own checks passed:
+utilization 56.0%, outline, keep-out, pins, macros, layers, SLVT 7.8% of
+63,728 instances, 8 chains holding all 11,615 scan flops, track share 14.4%
+(M6) and 14.2% (M7), no shape above M7, 54,479 logic cells in the final
+netlist, the scan shift of all 8 chains and the reset check (7 groups). The
+pending list is removed, and ``runs/signoff.csv`` holds this run's figures.
+
+``make views`` on the same build wrote the views and read them back: the
+abstract matches the routed database, and the models lie within -7.5 ps
+(retire input setup, slow) and +5.7 ps (retire input hold, slow) of the flat
+block, against the bounds of -20 and +10 ps.

@@ -104,7 +104,7 @@ sign-off and is not part of this repository. The ASAP7 kit is read from
 | `make scan` | a pattern shifted through every scan chain of the placed netlist |
 | `make reset_check` | the four-state reset simulation of the RTL in Icarus |
 | `make cts`, `make route` | the clock tree and routing stages, with repair at global route |
-| `make eco` | setup repair by threshold-voltage swaps on the routed database, on extracted parasitics |
+| `make eco` | setup, hold and slew repair by threshold-voltage swaps of one size, clock buffers included, made on the routed database from its extracted parasitics |
 | `make final` | the final database, netlist and SPEF, the GDS and its stack check |
 | `make views` | the hand-off views in `build/isu/views`: abstract LEF with the keep-out open on M1..M4, late and early Liberty timing models for the slow and the fast corner, the clock arrivals the port budgets count from, netlist, SPEF, SDC of each mode, GDS and the stack script; the abstract is checked against the routed database, and the models are read back under a top level (`tests/cases/isu_top.v`) and compared with the flat block's own timing |
 | `make endpoints` | the ten worst setup (slow) and hold (fast) endpoints of the final design in modes `func` and `shift`, and the hold buffers by the class of pin they delay |
