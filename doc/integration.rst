@@ -8,9 +8,10 @@ launcher on the west, the result return sources on the south, the two
 execution pipes on the east, and the register ring and the scan ports on the
 north. The behaviour at the ports is given in the Humanes-ISU interface.
 
-Measured figures come from run ``clean-1``, a rebuild of every stage from a
-clean checkout, whose record is the run record Closure and the clean rebuild. Figures that rest on the typical-only SRAM timing views or on the
-specification's SRAM power estimates are marked as estimates.
+Measured figures come from run ``clean-3``, a rebuild of every stage from a
+clean checkout that passed every sign-off check, whose record is the run record
+Third clean rebuild. Figures that rest on the typical-only SRAM timing views or
+on the specification's SRAM power estimates are marked as estimates.
 
 Outline and keep-out
 --------------------
@@ -178,10 +179,10 @@ gives at each corner. A budget therefore holds at the top level when a
 neighbour's register sees the clock edge at the same time as the mean of the
 block's registers, so the chip's tree must bring ``clk`` to the block's pin
 earlier than to the neighbours' registers by the mean insertion delay. The port registers are balanced around
-that mean, and sign-off's clock check on them passed in run ``clean-1``. The
-1,673 port registers of ``clk`` lie within 27.2 ps (slow) and 25.3 ps (fast) of
+that mean, and sign-off's clock check on them passed in run ``clean-3``. The
+1,671 port registers of ``clk`` lie within 20.3 ps (slow) and 24.6 ps (fast) of
 the mean, against the specification's 55.6 ps, and the 97 of ``ring_clk``
-within 2.9 ps.
+within 1.8 ps.
 
 Port budgets
 ------------
@@ -383,7 +384,7 @@ easier at the slower clock and hold does not depend on the period.
      - 143
 
 No chain mixes clocks, so none needs a lockup latch. The eight chains of run
-``clean-1`` hold all 11,615 scan flops, and a pattern shifted through
+``clean-3`` hold all 11,615 scan flops, and a pattern shifted through
 every one of them in the simulation of the final netlist. The chains exist in
 the netlist view only, and the RTL ties ``scan_out`` low.
 
@@ -421,7 +422,7 @@ M7 straps that cross it. The stack has no layer above M7, and a chip grid that
 reaches the straps only at the block's north and south edges is not the case
 that the block was analysed for.
 
-Power was taken by sign-off on the final netlist of run ``clean-1`` with extracted
+Power was taken by sign-off on the final netlist of run ``clean-3`` with extracted
 parasitics, in mode ``func`` at the typical corner (TT, 0.70 V, 25 C). The
 activity comes from the testbench's workload run (``+test=workload``), which
 keeps 56 warps active on the benchmark mix (Humanes-ISU floorplan and
@@ -434,20 +435,20 @@ and every figure below is an estimate.
    :header-rows: 1
    :widths: 60 40
 
-   * - Item, run ``clean-1``
+   * - Item, run ``clean-3``
      - Figure
    * - power, workload run
-     - 42.0 mW (estimate)
+     - 42.3 mW (estimate)
    * - of which the SRAMs, at the specification's estimates
-     - 22.9 mW (estimate)
+     - 23.2 mW (estimate)
    * - current per rail at 0.70 V
-     - 60.0 mA (estimate)
+     - 60.4 mA (estimate)
    * - mean current per feed point
-     - 1.43 mA (estimate)
+     - 1.44 mA (estimate)
    * - static drop, VDD
-     - 1.34%, 9.4 mV (estimate)
+     - 1.48%, 10.4 mV (estimate)
    * - static drop, VSS
-     - 1.42%, 9.9 mV (estimate)
+     - 1.37%, 9.6 mV (estimate)
    * - block's limit per rail, the specification's
      - 3%, 21 mV
 
@@ -595,11 +596,8 @@ reference registers, so it can be read only where that command is installed.
 Not run
 -------
 
-* The block is not signed off. Run ``clean-1`` missed hold by 4.3 ps on 17
-  write-data pins of the pipe 1 staging macros. Run ``clean-2`` mended those
-  and missed setup (-17.4 ps), hold at one scan input (-12.8 ps, slow), slew
-  on 24 pins, and gate-level simulation of the final netlist from one random
-  start. The figures of these notes are those of run ``clean-1``.
+* Hold at sign-off has 1.5 ps of margin at the fast corner, on a write-data
+  pin of the pipe 1 staging macros.
 * The views were read back under the small top level only, with the budgets
   of the constraints. No chip netlist, chip tree or chip SPEF was used, and
   flat timing of a chip with the block's netlist and SPEF was not run.

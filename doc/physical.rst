@@ -41,7 +41,7 @@ covers x 172.078 to 190.998 and y 140.110 to 159.030 of the core, 18.92 by
 the flow settings fix this outline in place of the derivation. The first pass
 used a die of 191.75 by 159.84 um.
 
-After routing, the cells and macros of run ``clean-1`` took 55.6% of the
+After routing, the cells and macros of run ``clean-3`` took 56.0% of the
 core, within the 62% to which the repair steps are held.
 
 Macros
@@ -259,7 +259,7 @@ many tracks that is depends on where the centre falls between two tracks:
 
 The power grid stage and the own track-share check count a keep-away of
 0.72 um a strap against the span of the die, and the stage stops the flow
-above the limit. In run ``clean-1`` the check read 14.4% on M6 and 14.2% on
+above the limit. In run ``clean-3`` the check read 14.4% on M6 and 14.2% on
 M7.
 
 The supply is fed on the M7 straps at points of a 30 um lattice. The VDD
@@ -277,22 +277,22 @@ points, gave about 5.5 mV in the M5 to M7 mesh under uniform load and about
 1.5 mV from M5 to the cell rails, which left about two thirds of the limit for
 hot spots around the macros (estimate).
 
-Power and drop were taken by sign-off on the final netlist of run ``clean-1`` with
+Power and drop were taken by sign-off on the final netlist of run ``clean-3`` with
 extracted parasitics, in mode ``func`` at the typical corner (TT, 0.70 V,
 25 C), with the activity of the testbench's workload run. Each SRAM counts at
 the specification's estimate, so the total, the currents and the drops are
 estimates.
 
 ===========================================  ==================================
-Item, run ``clean-1``                        Figure
+Item, run ``clean-3``                        Figure
 ===========================================  ==================================
-SRAM power, specification's estimates        22.9 mW (estimate)
+SRAM power, specification's estimates        23.2 mW (estimate)
 logic power, total less the SRAMs            19.1 mW
-total power                                  42.0 mW (estimate)
-current per rail at 0.70 V                   60.0 mA (estimate)
-mean current per feed point                  1.43 mA (estimate)
-static drop, VDD                             1.34%, 9.4 mV (estimate)
-static drop, VSS                             1.42%, 9.9 mV (estimate)
+total power                                  42.3 mW (estimate)
+current per rail at 0.70 V                   60.4 mA (estimate)
+mean current per feed point                  1.44 mA (estimate)
+static drop, VDD                             1.48%, 10.4 mV (estimate)
+static drop, VSS                             1.37%, 9.6 mV (estimate)
 ===========================================  ==================================
 
 The kit's SRAM Liberty views carry placeholder internal power from their
@@ -324,8 +324,8 @@ drives the nearest register group, placed beside that buffer on the same input
 net, so that the pin's load does not slow the registers. The macro clock then
 arrives with the registers' clock, and the derated macro hold of 55 ps plus
 8 ps of uncertainty against 29 to 36 ps of flop clock-to-output needs at most
-about 34 ps of added delay an input (estimate). In run ``clean-1`` the 19 pins
-arrived within 33.2 ps of the registers' mean at the slow corner.
+about 34 ps of added delay an input (estimate). In run ``clean-3`` the 19 pins
+arrived within 15.4 ps of the registers' mean at the slow corner.
 
 ``ring_clk`` enters at the north edge and has a small tree over the ring node
 in the north strip. The crossing's request and acknowledge pass through
@@ -415,9 +415,9 @@ uncertainty, and the short path behind it carries the derate.
      - 5000 ps outside on a 10 ns clock
 
 The expected figures are the plan's estimates. The worst sign-off slack of run
-``clean-1`` over both modes and corners was +6.6 ps for setup and -4.3 ps for
-hold, on 17 write-data pins of the pipe 1 staging macros, an estimate because
-the SRAM models are typical-only. All inputs have a minimum external delay of 0 ps, so at the fast
+``clean-3`` over both modes and corners was +7.2 ps for setup and +1.5 ps for
+hold, the latter on a write-data pin of the pipe 1 staging macros, an estimate
+because the SRAM models are typical-only. All inputs have a minimum external delay of 0 ps, so at the fast
 corner each of the 385 input bits other than clocks and resets needs a few
 hold buffers to cover the port registers' spread around the mean arrival.
 

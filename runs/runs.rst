@@ -16,6 +16,7 @@ cts-1     eb008a5  GDS                       -22.6 (extracted)    -102      -5.1
 isu       3be9e2b  GDS, whole sign-off       +5.7 (extracted)     0         +1.4 (fast)      0         0                  9,829
 clean-1   9b48df5  GDS, whole sign-off       +6.6 (extracted)     0         -4.3 (fast)      0         0                  9,190
 clean-2   9c6e76f  GDS, whole sign-off       -17.4 (extracted)    -56.7     -12.8 (slow)     0         0                  9,282
+clean-3   38ba395  GDS, whole sign-off       +7.2 (extracted)     0         +1.5 (fast)      0         0                  9,288
 ========  =======  ========================  ===================  ========  ===============  ========  =================  ===============
 
 Records: ``sizing.rst`` (warps against cell count), ``place-1.rst`` (first
@@ -24,5 +25,6 @@ tree and global route), ``route-2.rst`` (second pass: the whole sign-off of the
 first routed design, its fixes, and the run ``isu`` from synthesis to GDS and
 its whole sign-off), ``clean-1.rst`` (the loaded wakeup tail, the clock tree
 and hold buffers, and the first rebuild from a clean checkout), ``clean-2.rst`` (the second
-rebuild, with the fixes of the first),
+rebuild, with the fixes of the first), ``clean-3.rst`` (the third rebuild,
+which passed every sign-off check, and the release run),
 ``signoff.csv`` (sign-off's own record of its runs).
