@@ -157,3 +157,62 @@ pending list is removed, and ``runs/signoff.csv`` holds this run's figures.
 abstract matches the routed database, and the models lie within -7.5 ps
 (retire input setup, slow) and +5.7 ps (retire input hold, slow) of the flat
 block, against the bounds of -20 and +10 ps.
+
+Ten worst endpoints
+-------------------
+
+From ``make endpoints`` on the final database with its SPEF, setup at the
+slow corner and hold at the fast one. Mode ``func``, setup, clock ``clk``::
+
+  u_backend.u_context.u_ctx0.u_macro/wd_in[19]                     7.22
+  u_frontend.u_staging.u_pipe0_lo.u_macro/raddr_in[6]             11.09
+  u_backend.u_issue0.flight_slot[3]$_DFF_P_/D                     12.62
+  u_backend.u_warp_table.g_entry[30].state[1]$_DFF_P_/D           14.05
+  u_frontend.u_staging.u_pipe1_hi.u_macro/raddr_in[3]             14.37
+  u_frontend.u_staging.u_pipe0_hi.u_macro/raddr_in[6]             14.83
+  u_backend.u_warp_table.g_entry[31].state[3]$_DFF_P_/D           16.90
+  u_backend.u_context.u_ctx0.u_macro/wd_in[4]                     17.18
+  u_backend.u_context.u_ctx0.u_macro/wd_in[20]                    17.66
+  u_backend.u_warp_table.g_entry[30].state[3]$_DFF_P_/D           18.05
+
+Mode ``func``, hold, clock ``clk``: the pipe 1 staging write data first, from
+``u_pipe1_lo.u_macro/wdata_in[1]`` at +1.50 ps through nine more write-data
+pins and ``u_backend.u_branch0.write_warp[3]`` at +4.95 to +5.41 ps. Clock
+``ring_clk``: the ring node's scan links, +7.8 to +14.9 ps. Mode ``shift``:
+setup on ``clk`` has 5.7 ns and more, and hold reads +2.80 ps at
+``u_backend.u_branch0.write_warp[3]``.
+
+The setup paths are those of runs ``clean-1`` and ``clean-2``: the context
+write data and the staging read address behind the picks, and the warp
+table's next state behind the decode of a warp number. The write-data pins are
+limited by the macro's 50 ps hold against flops of 29 to 36 ps
+clock-to-output, with the data gates already RVT. Next on them: a register
+copy of the branch and issue warp numbers beside the warp table's halves, and
+hold buffers at global route that count the macros' typical-only views with
+more margin.
+
+The endpoint report sorts 3,341 buffers by the class of pin that they delay:
+1,121 functional (113.9 um2), 2,184 on scan shift (222.9 um2) and 36 on SRAM
+data and address (3.7 um2). The clock report counts 3,262 hold buffers, by its
+own rule.
+
+Figures against run ``isu``
+---------------------------
+
+===================================  =========================  =========================
+Figure                               Run ``isu`` (3be9e2b)      Run ``clean-3``
+===================================  =========================  =========================
+setup, sign-off                      +5.7 ps                    +7.2 ps
+hold, sign-off                       +1.4 ps                    +1.5 ps
+register skew, slow / fast           123.8 / 81.8 ps            67.8 / 44.8 ps
+mean insertion, slow / fast          358.4 / 217.7 ps           370.4 / 222.4 ps
+SRAM pins from the mean, slow        22.5 ps                    15.4 ps
+hold buffers (clock report)          8,751                      3,262
+utilization, final                   57.3%                      56.0%
+cell area (sign-off)                 9,682 um2                  9,288 um2
+SLVT share of instances              6.9% of 67,965             7.8% of 63,728
+static drop, VDD / VSS               1.90% / 1.62% at 41.5 mW   1.48% / 1.37% at 42.3 mW
+M6 / M7 track share                  14.4% / 14.2%              14.4% / 14.2%
+wire length (sign-off)               448,284 um                 474,650 um
+cells at synthesis                   59,000                     59,505
+===================================  =========================  =========================

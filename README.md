@@ -8,77 +8,79 @@ results have returned. The block is one flat level, `isu`, on ASAP7 with the
 metal stack cut to M1..M7, clocked at 900 MHz, with about 59,000 cells at synthesis and 15
 SRAM macros.
 
-![Final layout of run clean-1, cells coloured by unit, the keep-out in red](runs/final.png)
+![Final layout of run clean-3, cells coloured by unit, the keep-out in red](runs/final.png)
 
-The block is not signed off. Its first rebuild from a clean checkout, run
-`clean-1` at 9b48df5, passed every sign-off check but `slack`: hold missed by
-4.3 ps at the fast corner on 17 write-data pins of the pipe 1 staging macros,
-and the four-state reset check did not compile. The second, run `clean-2` at
-9c6e76f (ECO at 79c71fb), confirmed both fixes, but failed on setup (-17.4 ps,
-from the ECO itself), on hold at one scan input (-12.8 ps at the slow corner),
-on slew (24 pins 8 ps over) and on gate-level simulation of the final netlist
-from one random start. `signoff/pending` lists each miss with its figure and
-cause, and `runs/clean-2.rst` the fixes to try next. No release has been made.
-Sign-off's DRC ran on 68 of the
-die's 340 windows and does not judge the 15 rules that stock blocks also
-break, and its LVS traced the metal to the cell pins with the SRAMs as their
-LEF pins, since ASAP7 has no LVS deck. Timing at the SRAMs, power and IR drop
-rest on typical-only SRAM views and the specification's SRAM power estimates,
-so they are estimates. The table gives the targets of the specification
-against the measured figures, with the commit and run behind each. The run
-records are in `runs/`, and `runs/signoff.csv` holds sign-off's figures.
+Run `clean-3`, a rebuild from a clean checkout (stages to routing at 970ff62,
+the ECO and later at 38ba395), passed every check of sign-off, and the
+release run of sign-off on its build at 14c738e is recorded in
+`runs/clean-3.rst`. The two rebuilds before it missed hold on staging write
+data (`clean-1`), and setup, hold at a scan input, slew and a gate-level start
+(`clean-2`); their records give the causes and the fixes. Sign-off's DRC ran
+on 68 of the die's 340 windows and does not judge the 16 rules that stock
+blocks also break, and its LVS traced the metal to the cell pins with the
+SRAMs as their LEF pins, since ASAP7 has no LVS deck. Timing at the SRAMs,
+power and IR drop rest on typical-only SRAM views and the specification's
+SRAM power estimates, so they are estimates. The table gives the targets of
+the specification against the measured figures, with the commit and run behind
+each. The run records are in `runs/`, and `runs/signoff.csv` holds sign-off's
+figures of run `clean-3`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, benchmark mix | at least 1600 tuples per 1000 cycles | 1746 | fdc879a, `make test` (runs/clean-1.rst) |
-| Wakeup to first tuple | at most 6 cycles | 5 (four returns at one edge included) | fdc879a, `make test` (runs/clean-1.rst) |
-| Loaded wakeup, clauses ahead of a woken warp | the specification's bound, 70 | 27 | fdc879a, `make test` (runs/clean-1.rst) |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 16 of 16; 99.5% and 99.5%; 29 of 30 and 19 of 20 | fdc879a, `make test` (runs/clean-1.rst) |
-| Setup and hold, sign-off, both modes, every corner | 0 ps | setup +6.6 ps, hold -4.3 ps (17 endpoints); SIGNOFF FAIL on `slack` alone | 9b48df5, run clean-1, runs/signoff.csv |
-| Setup and hold, sign-off, second rebuild | 0 ps | setup -17.4 ps (7 endpoints), hold -12.8 ps (1 endpoint); SIGNOFF FAIL on `slack`, `electrical`, `gatesim` | 9c6e76f and 79c71fb, run clean-2 (runs/clean-2.rst) |
-| Outline | 1.2 : 1, fixed at RTL freeze | 192.08 x 160.11 um | 9b48df5, run clean-1 |
-| Utilization | 50% at floorplan | 50.0% at floorplan, 55.6% final | 9b48df5, run clean-1 |
-| SLVT share of instances | at most 25% | 8.3% final | 9b48df5, run clean-1 |
-| Logic cells | 100,000 ceiling (planned 50,000) | 53,988 at synthesis | 9b48df5, run clean-1 |
-| Register skew, slow and fast | none set; traced in runs/clean-1.rst | 52.6 ps and 40.5 ps (123.8 and 81.8 in run `isu`) | 9b48df5, run clean-1 |
-| Hold buffers | none set | 3,027 (8,751 in run `isu`) | 9b48df5, run clean-1 |
-| Scan shift, eight chains | every chain returns the pattern | 8 of 8 on the final netlist | 9b48df5, run clean-1 |
-| Four-state reset check | no control output unknown after reset | did not compile in run clean-1; 7 of 7 groups in run clean-2 | 9b48df5, run clean-1; 9c6e76f, run clean-2 |
-| Static IR drop per rail | at most 3% | 1.34% (VDD), 1.42% (VSS), at 42.0 mW | 9b48df5, run clean-1, runs/signoff.csv |
-| M7 and M6 straps | at most 30% and 20% of tracks | 14.2% and 14.4% | 9b48df5, run clean-1 |
-| Keep-out, 20 um north-east | no cells, no M1..M4 | no cell, pin or M1..M4 shape | 9b48df5, run clean-1 |
-| Stack | no shape above M7 | none above M7 | 9b48df5, run clean-1 |
-| DRC and LVS | as a stock block | pass (DRC on 68 of 340 windows; LVS traced to cell pins) | 9b48df5, run clean-1, runs/signoff.csv |
-
-The last run that passed the whole sign-off is run `isu` at 3be9e2b (setup
-+5.7 ps, hold +1.4 ps), built from stages whose inputs changed during that
-pass. Its record is `runs/route-2.rst`.
+| Throughput, benchmark mix | at least 1600 tuples per 1000 cycles | 1749 | 38ba395, run clean-3, runs/signoff.csv |
+| Wakeup to first tuple | at most 6 cycles | 5 (four returns at one edge included) | 38ba395, run clean-3, runs/signoff.csv |
+| Loaded wakeup, clauses ahead of a woken warp | the specification's bound, 70 | 26 | 38ba395, run clean-3, runs/signoff.csv |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 16 of 16; 99.5% and 99.5%; 29 of 30 and 19 of 20 | fdc879a, `make test` (runs/clean-1.rst); bench and mutants passed again in run clean-3 |
+| Setup and hold, sign-off, both modes, every corner | 0 ps | setup +7.2 ps, hold +1.5 ps | 38ba395, run clean-3, runs/signoff.csv |
+| Gate-level simulation, synthesized and final netlist | every run passes from four starts | 24 of 24 | 38ba395, run clean-3 |
+| Outline | 1.2 : 1, fixed at RTL freeze | 192.08 x 160.11 um | 38ba395, run clean-3 |
+| Utilization | 50% at floorplan | 56.0% final, on a core sized for 50% | 38ba395, run clean-3 |
+| SLVT share of instances | at most 25% | 7.8% of 63,728 | 38ba395, run clean-3 |
+| Logic cells | 100,000 ceiling (planned 50,000) | 54,085 at synthesis, 54,479 final | 38ba395, run clean-3 |
+| Register skew, slow and fast | none set; traced in runs/clean-1.rst | 67.8 ps and 44.8 ps (123.8 and 81.8 in run `isu`) | 38ba395, run clean-3 |
+| Hold buffers | none set | 3,262 (8,751 in run `isu`) | 38ba395, run clean-3 |
+| Scan shift, eight chains | every chain returns the pattern | 8 of 8 on the final netlist | 38ba395, run clean-3 |
+| Four-state reset check | no control output unknown after reset | 7 of 7 groups | 38ba395, run clean-3 |
+| Static IR drop per rail | at most 3% | 1.48% (VDD), 1.37% (VSS), at 42.3 mW (estimate) | 38ba395, run clean-3, runs/signoff.csv |
+| M7 and M6 straps | at most 30% and 20% of tracks | 14.2% and 14.4% | 38ba395, run clean-3 |
+| Keep-out, 20 um north-east | no cells, no M1..M4 | no cell, pin or M1..M4 shape | 38ba395, run clean-3 |
+| Stack | no shape above M7 | none above M7 | 38ba395, run clean-3 |
+| DRC and LVS | as a stock block | pass (DRC on 68 of 340 windows; LVS traced to cell pins) | 38ba395, run clean-3 |
+| Views read back | model within +10 and -20 ps of the flat block | +5.7 and -7.5 ps (slow), +3.8 and -3.9 ps (fast) | 38ba395, run clean-3, `make views` |
 
 ## Closed and open
 
 Closed, each with its run record:
 
+* Sign-off of the whole block by a rebuild from a clean checkout, run
+  `clean-3` (runs/clean-3.rst), after three attempts on the misses of runs
+  `clean-1` and `clean-2`: a fetch mux, hold and setup repair by swaps of one
+  size on the routed database, clock-buffer swaps where no data cell is left,
+  chains that start on an ungated flop, a wider slew margin at global route,
+  and the testbench's L2 model started in reset.
 * The loaded wakeup tail: a rotating pointer per pipe in the fetch, a bound of
   16 + 2(N - 1) clauses ahead of a woken warp that the workload run checks,
   and the model's matching measure (runs/clean-1.rst).
 * The register skew, traced to the tree's clustering and the unbalanced gated
-  branches and cut from 123.8 to 52.6 ps (slow), and the hold buffers, cut
-  from 8,751 to 3,027 with scan chains stitched a clock gate at a time.
-* A rebuild of every stage from a clean checkout by `make signoff`.
-* Hand-off views built from the routed database and read back under a top
-  level, within +5.6 and -17.7 ps of the flat block (runs/clean-1.rst).
+  branches and cut from 123.8 to 52.6 ps (slow) in run `clean-1`, and the hold
+  buffers, cut from 8,751 to 3,027 with scan chains stitched a clock gate at a
+  time. In run `clean-3` the extracted skew read 67.8 ps, with 3,262 hold
+  buffers.
+* Hand-off views built from the final database of run `clean-3` and read back
+  under a top level, within +5.7 and -7.5 ps of the flat block.
 
 Open:
 
-* Sign-off: setup, hold at one scan input, slew and a gate-level start of
-  run clean-2 (`signoff/pending`, runs/clean-2.rst).
-* No release has been made.
 * Weaknesses found and not removed: the third woken pipe 0 warp of four
   simultaneous returns takes 7 cycles; the bench's beat-gap sweep depends on
   the launch-to-lookup delay; "at most once" is checked as "no later effect";
   the scan chains cost 2.5 times the hop length of chains ordered by placement
   alone; the flow's STA leaves registers behind clock gates untimed in mode
-  `shift`, where only sign-off times them.
+  `shift`, where only sign-off times them; the RTL bench runs from a start of
+  zeros only, so power-on behaviour is exercised by the gate-level runs alone.
+* Hold at sign-off has 1.5 ps of margin, on a staging write-data pin whose
+  path has no cell left to slow, and the ECO session has no way to add delay
+  cells short of a new detailed route of the whole design.
 
 What the figures rest on: DRC on 68 of the die's 340 windows, LVS traced to
 the cell pins with the SRAMs as their LEF pins, typical-only SRAM timing views
