@@ -216,3 +216,18 @@ M6 / M7 track share                  14.4% / 14.2%              14.4% / 14.2%
 wire length (sign-off)               448,284 um                 474,650 um
 cells at synthesis                   59,000                     59,505
 ===================================  =========================  =========================
+
+Release
+-------
+
+With the pending list removed and ``runs/signoff.csv`` holding the run's
+figures (14c738e), ``signoff run signoff/isu.toml --release --out
+build/signoff/release`` ran on the same build. It passed every check, the
+record's comparison with ``runs/signoff.csv`` included (28 of 28 figures), with
+setup +7.2 ps, hold +1.5 ps, 42.3 mW and 9,287.5 um2 of cells::
+
+  PASS  slack        36 of 36 items passed, 271 s
+  PASS  record       28 of 28 items passed, 0 s
+  SIGNOFF PASS isu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release is tagged ``v1.0`` on 14c738e.
