@@ -20,20 +20,23 @@ RTL_INCLUDES = $(call design_field,inc)
 # DFFHQx4 has no scan twin; the platform overwrites DONT_USE_CELLS, so it goes on the command line
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# flow make in a build folder, on a list of RTL files
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PLATFORM_DIR=$(CURDIR)/$(PLATFORM_DIR) \
-	WORK_HOME=$(CURDIR)/$(BUILD) \
-	RESULTS_DIR=$(CURDIR)/$(BUILD) \
-	LOG_DIR=$(CURDIR)/$(BUILD)/logs \
-	REPORTS_DIR=$(CURDIR)/$(BUILD)/reports \
-	OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects \
+	WORK_HOME=$(CURDIR)/$(1) \
+	RESULTS_DIR=$(CURDIR)/$(1) \
+	LOG_DIR=$(CURDIR)/$(1)/logs \
+	REPORTS_DIR=$(CURDIR)/$(1)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(1)/objects \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)" \
-	VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL_FILES))" \
+	VERILOG_FILES="$(addprefix $(CURDIR)/,$(2))" \
 	VERILOG_INCLUDE_DIRS="$(addprefix $(CURDIR)/,$(RTL_INCLUDES))" \
 	SDC_FILE=$(CURDIR)/constraints/isu.sdc
+
+ORFS = $(call orfs,$(BUILD),$(RTL_FILES))
 
 .PHONY: platform synth floorplan pdn place cts route eco final views endpoints check scan signoff sram_views clean model bench test
 
@@ -204,3 +207,52 @@ test: $(SRAM_VIEWS)
 .PHONY: reset_check
 reset_check:
 	$(PYTHON) scripts/reset_check.py
+
+# functional ECO 1 (release 1.1): the pipe stall counters, patched into a copy of the RTL and testbench and
+# made on release 1.0's final database
+ECO_RUN = eco1
+ECO_BUILD = build/$(ECO_RUN)
+ECO_SOURCE = $(ECO_BUILD)/src
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(wildcard rtl/*.sv))
+ECO_STAMPS = $(ECO_BUILD)/stamps
+ECO_RTL_INPUTS = $(wildcard rtl/*.sv) eco/rtl.patch
+ECO_TB_INPUTS = $(wildcard tb/*.sv) eco/tb.patch
+ECO_SYNTH_INPUTS = scripts/make_platform.py flow/config.mk eco/isu_eco1.json scripts/report_synth.py $(ECO_RTL_INPUTS)
+ECO_STAGE_INPUTS = flow/open.tcl flow/eco1.tcl scripts/eco1_patch.py constraints/isu.sdc
+ECO_FINAL_INPUTS = flow/open.tcl flow/finish.tcl scripts/clock_report.tcl scripts/check_stack.py constraints/isu.sdc
+ORFS_ECO = $(call orfs,$(ECO_BUILD),$(ECO_RTL_FILES))
+$(foreach stage,RTL TB SYNTH STAGE FINAL,$(shell $(PYTHON) scripts/stamp.py $(ECO_STAMPS)/$(stage).sha $(ECO_$(stage)_INPUTS)))
+
+.PHONY: eco1_source eco1_synth eco1 eco1_final eco1_bench eco1_test
+
+eco1_source: $(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched
+
+# each copy is remade from the released files and its patch
+$(ECO_SOURCE)/rtl/patched: $(ECO_STAMPS)/RTL.sha
+	rm -rf $(ECO_SOURCE)/rtl
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/rtl.patch
+	touch $@
+
+$(ECO_SOURCE)/tb/patched: $(ECO_STAMPS)/TB.sha
+	rm -rf $(ECO_SOURCE)/tb
+	mkdir -p $(ECO_SOURCE)
+	cp -r tb $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/tb.patch
+	touch $@
+
+eco1_synth: $(ECO_BUILD)/1_synth.odb
+
+$(ECO_BUILD)/1_synth.odb: $(PLATFORM_DIR)/config.mk $(ECO_SOURCE)/rtl/patched $(ECO_STAMPS)/SYNTH.sha
+	rm -f $(ECO_BUILD)/1_*
+	$(ORFS_ECO) synth
+	cp $(ECO_BUILD)/1_2_yosys.v $(ECO_BUILD)/1_synth.v
+	$(PYTHON) scripts/report_synth.py $(ECO_BUILD)/1_synth.v | tee $(ECO_BUILD)/reports/synth_cells.txt
+
+# function of the patched design
+eco1_bench: $(SRAM_VIEWS) $(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched
+	signoff run signoff/isu_eco1.toml --only lock,design,bench --out build/signoff/eco1_bench
+
+eco1_test: $(SRAM_VIEWS) $(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched
+	signoff run signoff/isu_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_test

@@ -369,10 +369,15 @@ Address  Name                Type  Reset       Meaning
 0x17     ``LAUNCHES``        RO    0           warps launched
 0x18     ``RETIRES``         RO    0           warps retired
 0x19     ``CYCLES``          RO    0           clk cycles since reset or clear
+0x1A     ``PIPE0_STALLS``    RO    0           clk cycles in which ``pipe0_valid`` is high and ``pipe0_ready`` low (release 1.1)
+0x1B     ``PIPE1_STALLS``    RO    0           the same for pipe 1 (release 1.1)
 =======  ==================  ====  ==========  =====================================================================================
 
 Counters are 32 bits and wrap. Events are registered once before they are
-counted, so a counter lags its event by one cycle. A read of an unmapped or
+counted, so a counter lags its event by one cycle. The stall counters give
+the performance monitor each pipe's back-pressure. A cycle counts when the
+pipe's port offers a word and the pipe holds it off, so a word that waits n
+cycles for ``ready`` adds n, and a transfer cycle adds nothing. A read of an unmapped or
 write-only address returns 0 with the error bit set, and a write to an
 unmapped or read-only address is ignored with the error bit set. The answer
 to a write carries data 0. A ``WARP_LIMIT`` of 0 stops all allocation.
