@@ -124,30 +124,38 @@ $(BUILD)/6_final.gds: $(BUILD)/6_eco.odb $(STAMPS)/FINAL.sha
 VIEWS_INPUTS = flow/open.tcl flow/views.tcl scripts/check_lef.py scripts/readback.tcl scripts/readback_compare.py \
 	tests/cases/isu_top.v tests/cases/isu_top.sdc constraints/isu.sdc
 
-views: $(BUILD)/views/isu.lef
+views: $(BUILD)/views/isu.lef $(ECO_BUILD)/views/isu.lef
 
-$(BUILD)/views/isu.lef: $(BUILD)/6_final.gds $(VIEWS_INPUTS)
-	rm -rf $(BUILD)/views $(BUILD)/readback
+# recipe of the views: build folder, flow make
+define views_recipe
+	rm -rf $(1)/views $(1)/readback
 	for corner in slow fast; do \
-		SIGNOFF_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/readback.tcl \
+		SIGNOFF_MODE=func $(2) run RUN_SCRIPT=$(CURDIR)/scripts/readback.tcl \
 			RUN_LOG_NAME_STEM=8_readback_flat_$$corner VIEW_CORNER=$$corner READBACK=flat || exit 1; \
-		SIGNOFF_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+		SIGNOFF_MODE=func $(2) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 			RUN_LOG_NAME_STEM=7_views_$$corner VIEW_CORNER=$$corner || exit 1; \
-		SIGNOFF_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/readback.tcl \
+		SIGNOFF_MODE=func $(2) run RUN_SCRIPT=$(CURDIR)/scripts/readback.tcl \
 			RUN_LOG_NAME_STEM=8_readback_model_$$corner VIEW_CORNER=$$corner READBACK=model || exit 1; \
 	done
-	SIGNOFF_MODE=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift VIEW_CORNER=slow
-	cp $(BUILD)/6_final.gds $(BUILD)/views/isu.gds
-	cp $(BUILD)/6_final.v $(BUILD)/views/isu.v
-	cp $(BUILD)/6_final.spef $(BUILD)/views/isu.spef
-	cp scripts/make_platform.py $(BUILD)/views/make_platform.py
+	SIGNOFF_MODE=shift $(2) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift VIEW_CORNER=slow
+	cp $(1)/6_final.gds $(1)/views/isu.gds
+	cp $(1)/6_final.v $(1)/views/isu.v
+	cp $(1)/6_final.spef $(1)/views/isu.spef
+	cp scripts/make_platform.py $(1)/views/make_platform.py
 	status=0; \
-	$(OPENROAD_PYTHON) scripts/check_lef.py --odb $(BUILD)/6_final.odb --lef $(BUILD)/views/isu.lef || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_lef.py --odb $(1)/6_final.odb --lef $(1)/views/isu.lef || status=1; \
 	for corner in slow fast; do \
-		$(PYTHON) scripts/readback_compare.py --flat $(BUILD)/readback/flat_$$corner.txt \
-			--model $(BUILD)/readback/model_$$corner.txt | tee $(BUILD)/readback/compare_$$corner.txt || status=1; \
+		$(PYTHON) scripts/readback_compare.py --flat $(1)/readback/flat_$$corner.txt \
+			--model $(1)/readback/model_$$corner.txt | tee $(1)/readback/compare_$$corner.txt || status=1; \
 	done; \
 	exit $$status
+endef
+
+$(BUILD)/views/isu.lef: $(BUILD)/6_final.gds $(VIEWS_INPUTS)
+	$(call views_recipe,$(BUILD),$(ORFS))
+
+$(ECO_BUILD)/views/isu.lef: $(ECO_BUILD)/6_final.gds $(VIEWS_INPUTS)
+	$(call views_recipe,$(ECO_BUILD),$(ORFS_ECO))
 
 # scan shift through every chain of the placed netlist
 scan: $(BUILD)/4_place.odb
@@ -165,24 +173,50 @@ endpoints: $(ENDPOINT_REPORTS)
 $(BUILD)/reports/7_endpoints_%.rpt: $(BUILD)/6_final.gds flow/open.tcl flow/endpoints.tcl scripts/hold_buffers.tcl constraints/isu.sdc
 	SIGNOFF_MODE=$* $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/endpoints.tcl RUN_LOG_NAME_STEM=7_endpoints_$*
 
-# whole sign-off, recorded in runs/signoff.csv, beside the project's own checks on the final design; every step
-# runs, and any failure fails the target
-signoff: $(BUILD)/6_final.gds $(SRAM_VIEWS) $(ENDPOINT_REPORTS)
+# whole sign-off of release 1.0 and of the ECO, each recorded in runs/signoff.csv, beside the project's own
+# checks on each final design; every step runs, any failure fails the target, and a pass is kept as a mark
+# that only new inputs clear
+SIGNOFF_INPUTS = $(SRAM_VIEWS) constraints/isu.sdc signoff/isu.limits.toml $(wildcard sim/*.sv) scripts/check_floorplan.py \
+	scripts/track_share.tcl scripts/check_stack.py scripts/report_synth.py scripts/scan_shift.py scripts/reset_check.py
+
+signoff: build/signoff/$(RUN).pass build/signoff/$(ECO_RUN).pass
+
+# own checks of a final design: build folder, RTL folder
+own_checks = \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(1)/6_final.odb --scan || status=1; \
+	DATABASE=$(1)/6_final.odb M6_TRACK_SHARE_MAX=$(call config_value,M6_TRACK_SHARE_MAX) M7_TRACK_SHARE_MAX=$(call config_value,M7_TRACK_SHARE_MAX) \
+		openroad -no_splash -exit scripts/track_share.tcl || status=1; \
+	$(PYTHON_EXE) scripts/check_stack.py $(1)/6_final.gds || status=1; \
+	$(PYTHON) scripts/report_synth.py $(1)/6_final.v || status=1; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(1)/6_final.v --chains $(1)/scan_chains.txt \
+		--work $(1)/scan_shift_final || status=1; \
+	$(PYTHON) scripts/reset_check.py --rtl $(2) --work $(1)/reset_check || status=1; \
+	sed -n '/^clock /,/^$$/p' $(1)/reports/6_final.rpt
+
+build/signoff/$(RUN).pass: $(BUILD)/6_final.gds $(ENDPOINT_REPORTS) $(SIGNOFF_INPUTS) signoff/isu.toml $(DESIGN_JSON) \
+		$(RTL_FILES) $(wildcard tb/*.sv)
+	rm -f $@
 	status=0; \
 	mkdir -p build/signoff; \
 	signoff run signoff/isu.toml -D run=$(RUN) --record --out build/signoff/$(RUN) > build/signoff/$(RUN).log 2>&1 & \
 	whole=$$!; \
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(BUILD)/6_final.odb --scan || status=1; \
-	DATABASE=$(BUILD)/6_final.odb M6_TRACK_SHARE_MAX=$(call config_value,M6_TRACK_SHARE_MAX) M7_TRACK_SHARE_MAX=$(call config_value,M7_TRACK_SHARE_MAX) \
-		openroad -no_splash -exit scripts/track_share.tcl || status=1; \
-	$(PYTHON_EXE) scripts/check_stack.py $(BUILD)/6_final.gds || status=1; \
-	$(PYTHON) scripts/report_synth.py $(BUILD)/6_final.v || status=1; \
-	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/scan_chains.txt \
-		--work $(BUILD)/scan_shift_final || status=1; \
-	$(PYTHON) scripts/reset_check.py --work $(BUILD)/reset_check || status=1; \
-	sed -n '/^clock /,/^$$/p' $(BUILD)/reports/6_final.rpt; \
+	$(call own_checks,$(BUILD),rtl); \
 	wait $$whole || status=1; \
 	grep -v '^        note' build/signoff/$(RUN).log; \
+	if [ $$status -eq 0 ]; then touch $@; fi; \
+	exit $$status
+
+build/signoff/$(ECO_RUN).pass: $(ECO_BUILD)/6_final.gds $(SIGNOFF_INPUTS) signoff/isu_eco1.toml eco/isu_eco1.json \
+		$(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched build/signoff/$(RUN).pass
+	rm -f $@
+	status=0; \
+	mkdir -p build/signoff; \
+	signoff run signoff/isu_eco1.toml --record --out build/signoff/$(ECO_RUN) > build/signoff/$(ECO_RUN).log 2>&1 & \
+	whole=$$!; \
+	$(call own_checks,$(ECO_BUILD),$(ECO_SOURCE)/rtl); \
+	wait $$whole || status=1; \
+	grep -v '^        note' build/signoff/$(ECO_RUN).log; \
+	if [ $$status -eq 0 ]; then touch $@; fi; \
 	exit $$status
 
 clean:
@@ -217,7 +251,7 @@ ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(wildcard rtl/*.sv))
 ECO_STAMPS = $(ECO_BUILD)/stamps
 ECO_RTL_INPUTS = $(wildcard rtl/*.sv) eco/rtl.patch
 ECO_TB_INPUTS = $(wildcard tb/*.sv) eco/tb.patch
-ECO_SYNTH_INPUTS = scripts/make_platform.py flow/config.mk eco/isu_eco1.json scripts/report_synth.py $(ECO_RTL_INPUTS)
+ECO_SYNTH_INPUTS = scripts/make_platform.py flow/config.mk scripts/report_synth.py $(ECO_RTL_INPUTS)
 ECO_STAGE_INPUTS = flow/open.tcl flow/eco1.tcl scripts/eco1_patch.py constraints/isu.sdc
 ECO_FINAL_INPUTS = flow/open.tcl flow/finish.tcl scripts/clock_report.tcl scripts/check_stack.py constraints/isu.sdc
 ORFS_ECO = $(call orfs,$(ECO_BUILD),$(ECO_RTL_FILES))
@@ -256,3 +290,18 @@ eco1_bench: $(SRAM_VIEWS) $(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched
 
 eco1_test: $(SRAM_VIEWS) $(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched
 	signoff run signoff/isu_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_test
+
+# the ECO on release 1.0's final database, then the final stage and GDS as for release 1.0
+eco1: $(ECO_BUILD)/6_eco.odb
+
+$(ECO_BUILD)/6_eco.odb: $(BUILD)/6_final.gds $(ECO_BUILD)/1_synth.odb $(ECO_STAMPS)/STAGE.sha
+	$(PYTHON) scripts/eco1_patch.py --old $(BUILD)/1_synth.v --new $(ECO_BUILD)/1_synth.v --out $(ECO_BUILD)/eco1_patch.tcl
+	ECO_START=../$(RUN)/6_final.odb ECO_START_CHAINS=$(CURDIR)/$(BUILD)/scan_chains.txt \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco1
+
+eco1_final: $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_eco.odb $(ECO_STAMPS)/FINAL.sha
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/finish.tcl RUN_LOG_NAME_STEM=6_final
+	$(ORFS_ECO) do-gds GDS_ALLOW_EMPTY="fake.*"
+	$(PYTHON_EXE) scripts/check_stack.py $@

@@ -6,7 +6,9 @@ and recomputing its budgets. Findings R1 to R14 were fixed in the plan before
 the RTL was written. R15 to R19 were found later, while the performance model
 was run, the interface and floorplan were written and the bench was run. R20
 to R23 come from a second review of the plan's cases and from the directed
-tests written for them. Serious findings break
+tests written for them. R24 to R28 come from a review of the release 1.1
+change (Humanes-ISU specification, Release 1.1) and its ECO plan, made
+before the ECO was built. Serious findings break
 function or a target, and minor ones break a corner case or a flow step.
 
 .. list-table::
@@ -240,3 +242,59 @@ function or a target, and minor ones break a corner case or a flow step.
        ring reset, as the main domain's valid outputs are (R19).
      - ``+test=ring_reset`` (ring reset, both resets and main reset cut into
        an access)
+   * - R24
+     - The ring test reads 0x1A as unmapped and reads every one-bit alias of
+       a mapped address, 0x1B among them (0x19 with bit 1 flipped), expecting
+       error 1. Release 1.1 answers both with the count and error 0, so the
+       released bench fails on the patched RTL, and ``+test=stall_counters``
+       was not yet in the bench.
+     - Serious
+     - The testbench change is a patch of its own in ``eco/``: 0x1A and 0x1B
+       move to the mapped registers, 0x1C stays unmapped, and a directed run
+       for the counters is added.
+     - ``make eco1_test`` (``+test=ring``, ``+test=stall_counters``,
+       ``+test=workload``), gate-level runs of the ECO configuration
+   * - R25
+     - The plan placed each new cell at the centroid of its pins. The stall
+       event needs ``pipe1_ready`` behind its port buffer, which has 52.5 ps
+       of setup slack at the slow corner in release 1.0, and the
+       ``pipe1_valid`` driver, with 36.7 ps. A branch to the event registers
+       beside the counters is about 190 um, about 33 fF, and with that load
+       both nets fail setup by 51 and 85 ps.
+     - Serious
+     - Each new register whose cone reads a port, with its cone, is placed at
+       that port's buffer, and the register, one size up, drives the long
+       wire to the counters and the clock gate.
+     - Extracted setup of the ECO database at both corners, sign-off
+       ``slack`` and ``electrical`` of the ECO configuration
+   * - R26
+     - The scan shift check takes each chain's length from the chain file of
+       the scan stage. With release 1.0's file it expects chain 0's pattern
+       after 1,639 cycles, and after the ECO the pattern returns after 1,671.
+       The reset check read ``rtl/`` only, and ``make signoff`` ran the
+       release's configuration only.
+     - Serious
+     - The ECO writes its own chain file, and ``make signoff`` runs both
+       configurations with the own checks on both final databases, the reset
+       check on the patched RTL.
+     - ``make signoff``
+   * - R27
+     - The 66 new flops on two chains leave chains 0 and 1 at 1,671 and
+       1,672 flops against 1,638 to 1,640 on the others, so a shift takes
+       33 cycles (2%) longer than with equal chains.
+     - Minor
+     - None. Each chain's new counter flops go in one run inside its
+       counter-gate stretch, since links between clock gates cost hold
+       buffers; spreading 9 to 10 flops to each chain would add a gated stretch
+       to five chains. The imbalance is stated in Humanes-ISU floorplan and
+       clocking.
+     - ``make signoff`` (scan shift of the ECO netlist)
+   * - R28
+     - The size estimate counted one gate a bit for the answer. The scan
+       flops have only QN and the ``xp`` cells are not used, so the answer
+       takes an OAI22 and an OR2 a bit, 64 cells; a counter in release 1.0
+       costs about 90 cells, not 100.
+     - Minor
+     - The estimate is corrected in Humanes-ISU specification, Release 1.1
+       (about 330 cells in all, unchanged).
+     - ``cells_added`` goal of the ECO configuration

@@ -460,3 +460,31 @@ Scan flops replace every flop after synthesis, in eight chains: chains 0 to
 6 on ``clk`` and chain 7 on ``ring_clk``. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. No chain mixes clocks or ends on a synchronizer's first
 stage. In the RTL ``scan_out`` is tied low.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``PIPE0_STALLS`` and ``PIPE1_STALLS`` at 0x1A and 0x1B
+(Configuration and counters). In release 1.0 a read of either address
+returned 0 with the error bit set, as for any unmapped address. Every other
+address, port and timing stays as in release 1.0, and 0x1C to 0xFF remain
+unmapped.
+
+The change is made as an ECO on release 1.0's layout, so the counters sit
+beside the others behind the counter clock gate, and each stall event opens
+that gate as the other events do. Each stall event is ``pipeN_valid`` and
+not ``pipeN_ready``, taken at the port. Its size, counted from the RTL before
+the change was built:
+
+==========================================  =====  ==========================================
+Part                                        Flops  Gates
+==========================================  =====  ==========================================
+Stall event registers                       2      2 (valid and not ready)
+Counters, 32 bits each, clear and wrap      64     about 180, as a release 1.0 counter
+Clear and reset decode for the counters     0      about 10
+Read of 0x1A and 0x1B on the answer         0      about 73 (8 of decode, 2 a data bit, 1 error)
+Counter clock gate enable                   0      2
+Total                                       66     about 267, so about 330 cells
+==========================================  =====  ==========================================
+
+Hold buffers on the new paths come on top.

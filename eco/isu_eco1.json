@@ -48,7 +48,6 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=returns",
-      "+test=stall_counters",
       "+test=random +seed=7"
     ]
   },

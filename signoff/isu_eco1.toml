@@ -19,6 +19,19 @@ gds = "build/$run/6_final.gds"
 start = "build/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
+# ECO targets: no start cell moves, the new cells stay within twice the estimate of about 330 cells
+# (Humanes-ISU specification, Release 1.1), and the rerouted nets are recorded
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 660
+
+[[goal]]
+figure = "nets_rerouted"
+
 # seven-layer stack derived from the kit at build time by scripts/make_platform.py
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209_m7.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
