@@ -1,4 +1,3 @@
-diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_tb.sv
 --- a/tb/isu_tb.sv
 +++ b/tb/isu_tb.sv
 @@ -49,6 +49,8 @@
@@ -17,7 +16,7 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
 +  int count_pipe_stalls [2];
 +  int stalls_in_clear [2];
 +
-+  // edges of each stall while logging is on
++  // stall edges while logging
 +  bit stall_logging;
 +  int stall_edges [2][$];
  
@@ -133,7 +132,7 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
      check_counters("workload");
    endtask
  
-@@ -2735,6 +2790,263 @@
+@@ -2735,6 +2790,264 @@
      check_counters("stall");
    endtask
  
@@ -163,7 +162,7 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
 +    clocks(2);
 +  endtask
 +
-+  // exactly length stalled edges on pipe p while the other pipe moves words
++  // stall of exactly length cycles
 +  task automatic stall_pipe(int p, int length, string what);
 +    int stalls_before;
 +    int transfers_before;
@@ -238,7 +237,7 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
 +    l2_timing(10, 20, 0, 0, 100);
 +    build_block(16'h0000, 28'h0300000, 6, 10, MIX_WORKLOAD);
 +
-+    // reset values, and the first address past the map
++    // reset values and address 1c
 +    expect_stalls(0, 0, "at reset");
 +    ring_access(0, 8'h1c, 32'd0, value, error, answered, send_edge, answer_edge);
 +    if (!answered || !error || value != 32'd0) begin
@@ -247,7 +246,7 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
 +    ring_access(1, 8'h1c, 32'hffffffff, value, error, answered, send_edge, answer_edge);
 +    if (!answered || !error) report($sformatf("write to unmapped 1c answered %0d with error %0d", answered, error));
 +
-+    // stalls of known length, each pipe in turn
++    // known stalls on each pipe
 +    active_target = 24;
 +    launches_left = 1000;
 +    clocks(800);
@@ -261,7 +260,7 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
 +    end
 +    expect_stalls(held[0], held[1], "after known stalls");
 +
-+    // writes are refused and leave the count alone, while pipe 0 goes on stalling
++    // refused writes during a stall
 +    hold_pipe(0, "writes");
 +    pipe_ready_percent[1] = 60;
 +    pipe_ready_mode[1] = READY_RANDOM;
@@ -278,7 +277,7 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
 +    release_pipe(1);
 +    expect_stalls(count_pipe_stalls[0], count_pipe_stalls[1], "after writes");
 +
-+    // COUNT_CLEAR in mid-count, with pipe 1 stalled throughout and pipe 0 stalling at random
++    // clear in mid-count
 +    stall_edges[0].delete();
 +    stall_edges[1].delete();
 +    stall_logging = 1;
@@ -298,8 +297,9 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
 +      report("bench: pipe 1 did not stall on every edge across the COUNT_CLEAR");
 +    end
 +
-+    // Pipe 1 gives the first edge counted after the clear, which is the write's edge or, as the counters may
-+    // lag by one cycle, the next one. Pipe 0 must count from the same edge.
++    // Pipe 1 stalls on every edge across the clear, so its count gives the first edge counted after it. That is
++    // the write's edge or the next one, as a counter may lag its event by one cycle. Pipe 0 must count from the
++    // same edge.
 +    reg_read(REG_PIPE1_STALLS, value);
 +    first_counted = last_edge - int'(value) + 1;
 +    $display("COUNT_CLEAR in mid-count: sent at edge %0d, answered at edge %0d, first counted edge %0d", send_edge,
@@ -320,7 +320,7 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
 +    stalls_in_clear[0] = 0;
 +    stalls_in_clear[1] = 0;
 +
-+    // main reset with pipe 0 stalled, a read while it lasts and one sent as it ends
++    // main reset in mid-stall
 +    stall_pipe(1, $urandom_range(40, 10), "before the main reset");
 +    hold_pipe(0, "main reset");
 +    clocks(20);
@@ -353,7 +353,7 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
 +    stall_pipe(1, held[1], "after the main reset");
 +    expect_stalls(held[0], held[1], "stalls after the main reset");
 +
-+    // ring reset with pipe 0 stalled: the main domain keeps counting, and the first access after it sees the stall
++    // ring reset in mid-stall
 +    hold_pipe(0, "ring reset");
 +    pipe_ready_percent[1] = 70;
 +    pipe_ready_mode[1] = READY_RANDOM;
@@ -397,7 +397,7 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
    // short branching clauses and stray branch results
  
    task automatic test_branch();
-@@ -3321,6 +3633,8 @@
+@@ -3321,6 +3634,8 @@
      count_launches = 0;
      count_retires = 0;
      count_hits = 0;
@@ -406,7 +406,7 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
      requests_at_clear = l2_model.requests;
      cycles_base_low = send_edge;
      cycles_base_high = send_edge + 80;
-@@ -3599,7 +3913,7 @@
+@@ -3599,7 +3914,7 @@
    // register ring: every register, counters, code window, unmapped addresses
  
    function automatic bit mapped(logic [7:0] address);
@@ -415,7 +415,7 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
    endfunction
  
    task automatic sequential_program(logic [15:0] window, logic [27:0] start, int clauses, output int program_index);
-@@ -3691,7 +4005,7 @@
+@@ -3691,7 +4006,7 @@
      // read-only registers ignore writes
      read_only.push_back(REG_ID);
      read_only.push_back(REG_STATUS);
@@ -424,7 +424,7 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
        read_only.push_back(8'(a));
      end
      foreach (read_only[i]) begin
-@@ -3711,7 +4025,7 @@
+@@ -3711,7 +4026,7 @@
        end
      end
      unmapped_list.push_back(8'hff);
@@ -433,11 +433,15 @@ diff -ruN --label a/tb/isu_tb.sv --label b/tb/isu_tb.sv a/tb/isu_tb.sv b/tb/isu_
      unmapped_list.push_back(8'h0f);
      foreach (unmapped_list[i]) begin
        ring_access(0, unmapped_list[i], 32'd0, value, error, answered, send_edge, answer_edge);
-@@ -4148,6 +4462,7 @@
-       "ring_reset": test_ring_reset();
-       "ring": test_ring();
-       "returns": test_returns();
-+      "stall_counters": test_stall_counters();
-       "random": test_random();
-       default: begin
-         report($sformatf("unknown test %s", test_name));
+@@ -4141,7 +4456,10 @@
+       "workload": test_workload();
+       "wakeup": test_wakeup();
+       "misses": test_misses();
+-      "stall": test_stall();
++      "stall": begin
++        test_stall();
++        test_stall_counters();
++      end
+       "branch": test_branch();
+       "warps": test_warps();
+       "main_reset": test_main_reset();

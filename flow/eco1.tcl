@@ -237,7 +237,8 @@ foreach name [dict keys $new_registers] {
             continue
         }
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [lsearch -exact $new_cells [$driver getInst]] < 0 || [lsearch -exact $cone [$driver getInst]] >= 0} {
+        if {$driver eq "NULL" || [lsearch -exact $new_cells [$driver getInst]] < 0 || [lsearch -exact $cone [$driver getInst]] >= 0
+            || [dict exists $new_registers [[$driver getInst] getName]]} {
             continue
         }
         lappend cone [$driver getInst]
@@ -357,11 +358,12 @@ foreach filler $fillers {
 utl::report "eco1: [expr {[llength $fillers] - $restored}] of [llength $fillers] fill and decap cells gave way"
 
 # the sites that they left and no new cell took are filled again, widest cell first
-# filler_placement is not used here, since it fills over the fill cells that went back.
+# filler_placement is not used here, since it fills over the fill cells that went back. Decap cells
+# carry M1 beside the pins of the cells around them, so only plain fill goes in.
 set fill_masters {}
 foreach name $::env(FILL_CELLS) {
     set master [$db findMaster $name]
-    if {$master ne "NULL"} {
+    if {$master ne "NULL" && [string match FILLER* $name]} {
         lappend fill_masters [list $master [$master getWidth]]
     }
 }
@@ -677,6 +679,18 @@ puts $handle [join [lsort [dict keys $touched]] "\n"]
 close $handle
 utl::report "eco1: $rerouted nets to route"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+# The database keeps release 1.0's route guides, and the detailed router routes every net that has
+# guides, wired or not: in the first trial it reran the whole die and stopped at DRT-1231 on an untouched
+# net. Only the touched nets keep their guides, so every other net keeps its wires as they are.
+set cleared 0
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
+        $net clearGuides
+        incr cleared
+    }
+}
+utl::report "eco1: guides of $cleared untouched nets cleared"
 step_done "global route"
 detailed_route \
     -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
