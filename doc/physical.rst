@@ -467,6 +467,40 @@ and the chains are reordered by placement after global placement. In mode
 gates open. Shift hold is repaired in the flow, where ``scan_en`` is left free,
 and checked at sign-off in mode ``shift`` (Humanes-ISU design review, R12).
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 (Humanes-ISU specification, Release 1.1) is made as an ECO on
+release 1.0's final database, so the outline, pins, macros, grid, clock tree
+and every cell of release 1.0 stay where they are. ``make eco1`` runs it after
+release 1.0's final stage, in ``build/eco1``:
+
+==============  ============================================================
+Step            Work
+==============  ============================================================
+patch           RTL and testbench patches from ``eco/`` applied to copies
+synthesis       the patched RTL, with release 1.0's settings
+netlist         the cones of the new registers copied from that netlist with
+                its register names (``scripts/eco1_patch.py``), and a term on
+                each answer register and on the counter clock gate's enable
+placement       each new cell at the mean of its pins, the stall event
+                registers and their cones at the pipe ports' buffers, then
+                legalized with every start cell locked; fill cells give way
+                and the sites left over are filled again
+scan and clock  new flops on the clock leaf of their nearest neighbour
+                behind the same gate, ``scan_en`` through a buffer of their
+                own, each chain's new flops in one run inside the stretch of
+                their clock gate
+route           the touched nets and the nets beside them routed again on
+                guides, every other net kept as it is
+final           the final stage and GDS of release 1.0, on this database
+==============  ============================================================
+
+The counter flops go to chains 0 and 1, which hold the counter gate's
+stretches, and the two event flops to chains 5 and 6 beside the pipe ports.
+Chains 0 and 1 are then 31 and 33 flops longer than the others, so a shift
+takes 2% longer (Humanes-ISU design review, R27).
+
 Implementation flow
 -------------------
 

@@ -8,9 +8,6 @@ set dbu [$block getDbUnitsPerMicron]
 set prefix eco1_
 set start_time [clock seconds]
 
-# the global router follows every edit from here on
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 proc step_done {what} {
     utl::report [format "eco1: %s, %d s" $what [expr {[clock seconds] - $::start_time}]]
@@ -192,7 +189,14 @@ set stall0_n [[[register_inst {u_config.event_pipe0_stall$_SDFF_PP0_}] findITerm
 set stall1_n [[[register_inst {u_config.event_pipe1_stall$_SDFF_PP0_}] findITerm QN] getNet]
 set stalls [gate_output stall_events NAND2x1_ASAP7_75t_R A $stall0_n B $stall1_n]
 connect_pin $gate_cell ENA [gate_output counter_enable OR2x2_ASAP7_75t_R A $enable B $stalls]
-utl::report "eco1: [llength $new_cells] cells, [expr {$cone_count - [dict size $new_registers]}] gates in the new registers' cones, [expr {[llength $new_cells] - $cone_count}] on the answer and the clock gate"
+
+# The new registers take scan_en from a buffer of their own on the port's net, beside the port's buffer,
+# so that no leaf of the scan enable tree, with its 40 or so pins, is rerouted.
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set scan_port_buffer [[lindex [$scan_port_net getITerms] 0] getInst]
+set scan_enable [new_net ${prefix}scan_enable]
+gate scan_enable BUFx4_ASAP7_75t_R A $scan_port_net Y $scan_enable
+utl::report "eco1: [llength $new_cells] cells, [expr {$cone_count - [dict size $new_registers]}] gates in the new registers' cones, [expr {[llength $new_cells] - $cone_count}] on the answer, the clock gate and scan enable"
 step_done "netlist patched"
 
 # places
@@ -224,6 +228,8 @@ foreach register $eco_registers {
     }
 }
 set anchored {}
+dict set places ${prefix}scan_enable [inst_centre $scan_port_buffer]
+dict set anchored ${prefix}scan_enable 1
 foreach name [dict keys $new_registers] {
     set inst [$block findInst $name]
     set cone [list $inst]
@@ -433,7 +439,7 @@ step_done "placed"
 
 # clock, scan enable and chains
 # A new register takes the clock net of the nearest start register behind the same clock gate, or on
-# the free clock, and the scan enable net of that register.
+# the free clock.
 proc clock_gate_of {inst} {
     set net [[$inst findITerm CLK] getNet]
     while {$net ne "NULL"} {
@@ -501,7 +507,7 @@ foreach name [dict keys $new_registers] {
     lassign [inst_centre $inst] x y
     set neighbour [nearest [dict get $groups $gate] $x $y]
     connect_pin $inst CLK [[$neighbour findITerm CLK] getNet]
-    connect_pin $inst SE [[$neighbour findITerm SE] getNet]
+    connect_pin $inst SE $scan_enable
 
     # nearest chain with room, among those that hold registers of the same gate
     set full {}
@@ -663,40 +669,118 @@ write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 step_done "database with the patch placed written"
 
 # incremental route of the touched nets
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
+# Each touched net loses its wires and is joined again pin by pin inside an incremental global route, so
+# that the global router gives it new guides. The database keeps release 1.0's guides, and the detailed
+# router routes every net that has guides: with them all in place it reran the whole die. With only the
+# touched nets' guides kept, it could not move the wires beside them and left 386 violations and open
+# nets. So the nets whose guides come within 3 um of a touched net's new guides are routed again as well,
+# on their old guides, and every other net keeps its wires and loses its guides.
+proc route_guides {} {
+    global_route -start_incremental
+    foreach name [dict keys $::touched] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
     }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+    # bins of 5 um that the touched nets' guides reach, 3 um wider
+    set bin [expr {5 * $::dbu}]
+    set margin [expr {3 * $::dbu}]
+    set bins {}
+    foreach name [dict keys $::touched] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
+                for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
+                    dict set bins "$x $y" 1
+                }
+            }
+        }
     }
-    incr rerouted
+    set added 0
+    set cleared 0
+    foreach net [$::block getNets] {
+        if {[dict exists $::touched [$net getName]] || [dict exists $::neighbours [$net getName]]} {
+            continue
+        }
+        set guides [$net getGuides]
+        if {![llength $guides]} {
+            continue
+        }
+        set near 0
+        foreach guide $guides {
+            set box [$guide getBox]
+            for {set x [expr {[$box xMin] / $bin}]} {!$near && $x <= [$box xMax] / $bin} {incr x} {
+                for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+                    if {[dict exists $bins "$x $y"]} {
+                        set near 1
+                        break
+                    }
+                }
+            }
+            if {$near} {
+                break
+            }
+        }
+        if {$near && [$net getSigType] eq "SIGNAL"} {
+            dict set ::neighbours [$net getName] 1
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr added
+        } else {
+            $net clearGuides
+            incr cleared
+        }
+    }
+    utl::report "eco1: [dict size $::touched] touched nets and [dict size $::neighbours] beside them to route, guides of $cleared other nets cleared"
+}
+set neighbours {}
+
+# The detailed router may rip up an untouched net beside a new route, and it stops with DRT-1231 when
+# that net's pin has no access point, as the first trials did on a scan enable pin next to a rerouted
+# leaf. Such a net joins the touched nets, and the route starts again.
+source $::env(FASTROUTE_TCL)
+for {set attempt 1} {1} {incr attempt} {
+    route_guides
+    step_done "global route, attempt $attempt"
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+            -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
+            -drc_report_iter_step 5 \
+            -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= 4 || ![regexp {Pin (\S+)/(\w+) does not have access point} $text -> pin_inst pin_name]} {
+        utl::error FLW 412 "eco1: detailed route failed: $message"
+    }
+    set net [[[$block findInst $pin_inst] findITerm $pin_name] getNet]
+    dict set touched [$net getName] 1
+    dict unset neighbours [$net getName]
+    utl::report "eco1: attempt $attempt stopped at $pin_inst/$pin_name, net [$net getName] rerouted as well"
 }
 set handle [open $::env(RESULTS_DIR)/6_eco_rerouted.txt w]
-puts $handle [join [lsort [dict keys $touched]] "\n"]
+puts $handle [join [lsort [concat [dict keys $touched] [dict keys $neighbours]]] "\n"]
 close $handle
-utl::report "eco1: $rerouted nets to route"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-
-# The database keeps release 1.0's route guides, and the detailed router routes every net that has
-# guides, wired or not: in the first trial it reran the whole die and stopped at DRT-1231 on an untouched
-# net. Only the touched nets keep their guides, so every other net keeps its wires as they are.
-set cleared 0
-foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
-        $net clearGuides
-        incr cleared
-    }
-}
-utl::report "eco1: guides of $cleared untouched nets cleared"
-step_done "global route"
-detailed_route \
-    -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
-    -drc_report_iter_step 5 \
-    -verbose 1
 step_done "detailed route"
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
 if {![design_is_routed]} {

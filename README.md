@@ -13,8 +13,8 @@ SRAM macros.
 The block is signed off. Run `clean-3`, a rebuild from a clean checkout
 (stages to routing at 970ff62, the ECO and later at 38ba395), passed every
 check of sign-off, and the release run on its build at 14c738e gave SIGNOFF
-PASS (`runs/clean-3.rst`). Release 1.0 is the annotated tag `v1.0` on
-14c738e. The two rebuilds before it missed hold on staging write
+PASS (`runs/clean-3.rst`). Release 1.0 is commit 14c738e (Releases
+below). The two rebuilds before it missed hold on staging write
 data (`clean-1`), and setup, hold at a scan input, slew and a gate-level start
 (`clean-2`); their records give the causes and the fixes. Sign-off's DRC ran
 on 68 of the die's 340 windows and does not judge the 16 rules that stock
