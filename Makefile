@@ -253,9 +253,10 @@ ECO_RTL_INPUTS = $(wildcard rtl/*.sv) eco/rtl.patch
 ECO_TB_INPUTS = $(wildcard tb/*.sv) eco/tb.patch
 ECO_SYNTH_INPUTS = scripts/make_platform.py flow/config.mk scripts/report_synth.py $(ECO_RTL_INPUTS)
 ECO_STAGE_INPUTS = flow/open.tcl flow/eco1.tcl scripts/eco1_patch.py constraints/isu.sdc
+ECO_REPAIR_INPUTS = $(ECO_INPUTS)
 ECO_FINAL_INPUTS = flow/open.tcl flow/finish.tcl scripts/clock_report.tcl scripts/check_stack.py constraints/isu.sdc
 ORFS_ECO = $(call orfs,$(ECO_BUILD),$(ECO_RTL_FILES))
-$(foreach stage,RTL TB SYNTH STAGE FINAL,$(shell $(PYTHON) scripts/stamp.py $(ECO_STAMPS)/$(stage).sha $(ECO_$(stage)_INPUTS)))
+$(foreach stage,RTL TB SYNTH STAGE REPAIR FINAL,$(shell $(PYTHON) scripts/stamp.py $(ECO_STAMPS)/$(stage).sha $(ECO_$(stage)_INPUTS)))
 
 .PHONY: eco1_source eco1_synth eco1 eco1_final eco1_bench eco1_test
 
@@ -291,13 +292,18 @@ eco1_bench: $(SRAM_VIEWS) $(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched
 eco1_test: $(SRAM_VIEWS) $(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched
 	signoff run signoff/isu_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_test
 
-# the ECO on release 1.0's final database, then the final stage and GDS as for release 1.0
+# the ECO on release 1.0's final database, then release 1.0's repair by swaps, final stage and GDS
 eco1: $(ECO_BUILD)/6_eco.odb
 
-$(ECO_BUILD)/6_eco.odb: $(BUILD)/6_final.gds $(ECO_BUILD)/1_synth.odb $(ECO_STAMPS)/STAGE.sha
+$(ECO_BUILD)/6_route.odb: $(BUILD)/6_final.gds $(ECO_BUILD)/1_synth.odb $(ECO_STAMPS)/STAGE.sha
 	$(PYTHON) scripts/eco1_patch.py --old $(BUILD)/1_synth.v --new $(ECO_BUILD)/1_synth.v --out $(ECO_BUILD)/eco1_patch.tcl
 	ECO_START=../$(RUN)/6_final.odb ECO_START_CHAINS=$(CURDIR)/$(BUILD)/scan_chains.txt \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco1
+
+$(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/6_route.odb $(ECO_STAMPS)/REPAIR.sha
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(OPENROAD_PYTHON) scripts/apply_swaps.py --odb $(ECO_BUILD)/6_route.odb --swaps $(ECO_BUILD)/6_eco_swaps.txt \
+		--out $(ECO_BUILD)/6_eco.odb
 
 eco1_final: $(ECO_BUILD)/6_final.gds
 

@@ -786,23 +786,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
 if {![design_is_routed]} {
     utl::error FLW 411 "eco1: nets left unrouted"
 }
-write_db $::env(RESULTS_DIR)/6_eco.odb
 
-# extracted timing of the patched design
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-utl::teeFileBegin $::env(REPORTS_DIR)/6_eco.rpt
-foreach scene {slow fast} {
-    report_checks -path_delay max -scenes $scene -group_path_count 5 -format end
-    report_checks -path_delay min -scenes $scene -group_path_count 5 -format end
-}
-report_check_types -max_slew -max_capacitance -violators
-utl::teeFileEnd
-utl::report [format "eco1: routed, worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-step_done "extracted"
+# the timing repair of release 1.0's ECO stage runs next, on this database under release 1.0's name
+write_db $::env(RESULTS_DIR)/6_route.odb
