@@ -206,7 +206,7 @@ build/signoff/$(RUN).pass: $(BUILD)/6_final.gds $(ENDPOINT_REPORTS) $(SIGNOFF_IN
 	if [ $$status -eq 0 ]; then touch $@; fi; \
 	exit $$status
 
-build/signoff/$(ECO_RUN).pass: $(ECO_BUILD)/6_final.gds $(SIGNOFF_INPUTS) signoff/isu_eco1.toml eco/isu_eco1.json \
+build/signoff/$(ECO_RUN).pass: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/eco1_clock.rpt $(SIGNOFF_INPUTS) signoff/isu_eco1.toml eco/isu_eco1.json \
 		$(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched build/signoff/$(RUN).pass
 	rm -f $@
 	status=0; \
@@ -304,6 +304,10 @@ $(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/6_route.odb $(ECO_STAMPS)/REPAIR.sha
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(OPENROAD_PYTHON) scripts/apply_swaps.py --odb $(ECO_BUILD)/6_route.odb --swaps $(ECO_BUILD)/6_eco_swaps.txt \
 		--out $(ECO_BUILD)/6_eco.odb
+
+# clock arrival at the new registers against their leaves' start registers
+$(ECO_BUILD)/reports/eco1_clock.rpt: $(ECO_BUILD)/6_final.gds scripts/eco1_clock.tcl
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/eco1_clock.tcl RUN_LOG_NAME_STEM=7_eco1_clock
 
 eco1_final: $(ECO_BUILD)/6_final.gds
 
