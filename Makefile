@@ -256,6 +256,8 @@ ECO_STAGE_INPUTS = flow/open.tcl flow/eco1.tcl scripts/eco1_patch.py constraints
 ECO_REPAIR_INPUTS = $(ECO_INPUTS)
 ECO_FINAL_INPUTS = flow/open.tcl flow/finish.tcl scripts/clock_report.tcl scripts/check_stack.py constraints/isu.sdc
 ORFS_ECO = $(call orfs,$(ECO_BUILD),$(ECO_RTL_FILES))
+# the ECO's route is pinned to its own thread count, so that it repeats exactly
+ECO_CORES = 12
 $(foreach stage,RTL TB SYNTH STAGE REPAIR FINAL,$(shell $(PYTHON) scripts/stamp.py $(ECO_STAMPS)/$(stage).sha $(ECO_$(stage)_INPUTS)))
 
 .PHONY: eco1_source eco1_synth eco1 eco1_final eco1_bench eco1_test
@@ -298,7 +300,7 @@ eco1: $(ECO_BUILD)/6_eco.odb
 $(ECO_BUILD)/6_route.odb: $(BUILD)/6_final.gds $(ECO_BUILD)/1_synth.odb $(ECO_STAMPS)/STAGE.sha
 	$(PYTHON) scripts/eco1_patch.py --old $(BUILD)/1_synth.v --new $(ECO_BUILD)/1_synth.v --out $(ECO_BUILD)/eco1_patch.tcl
 	ECO_START=../$(RUN)/6_final.odb ECO_START_CHAINS=$(CURDIR)/$(BUILD)/scan_chains.txt \
-		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco1
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 NUM_CORES=$(ECO_CORES)
 
 $(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/6_route.odb $(ECO_STAMPS)/REPAIR.sha
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco

@@ -751,6 +751,11 @@ proc route_guides {} {
 }
 set neighbours {}
 
+# The router's count levels off after four passes at about 800 violations, three quarters of them on
+# clock nets that it holds fixed, against the rails, all over the die where the ECO changed nothing, as
+# release 1.0 drew them. Each further pass took five minutes, so the route ends after the sixth, and
+# the violations left on touched nets are counted below.
+#
 # The detailed router may rip up an untouched net beside a new route, and it stops with DRT-1231 when
 # that net's pin has no access point, as the first trials did on a scan enable pin next to a rerouted
 # leaf. Such a net joins the touched nets, and the route starts again.
@@ -761,6 +766,7 @@ for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
         detailed_route \
+            -droute_end_iter 6 \
             -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
             -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
             -drc_report_iter_step 5 \
@@ -778,6 +784,21 @@ for {set attempt 1} {1} {incr attempt} {
     dict unset neighbours [$net getName]
     utl::report "eco1: attempt $attempt stopped at $pin_inst/$pin_name, net [$net getName] rerouted as well"
 }
+set markers 0
+set patched 0
+set handle [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+foreach block [lrange [split [string map [list "violation type:" \x01] [read $handle]] \x01] 1 end] {
+    incr markers
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $block] {
+        if {[dict exists $touched $name]} {
+            incr patched
+            break
+        }
+    }
+}
+close $handle
+utl::report "eco1: $markers router violations left, $patched of them on touched nets"
+
 set handle [open $::env(RESULTS_DIR)/6_eco_rerouted.txt w]
 puts $handle [join [lsort [concat [dict keys $touched] [dict keys $neighbours]]] "\n"]
 close $handle

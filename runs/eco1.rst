@@ -1,0 +1,75 @@
+Functional ECO 1: pipe stall counters (runs eco1-dev and clean-4)
+=================================================================
+
+Release 1.1 adds ``PIPE0_STALLS`` and ``PIPE1_STALLS`` (Humanes-ISU
+specification, Release 1.1) as an ECO on release 1.0's final database. The
+stage was developed on run ``clean-3``'s build (run ``eco1-dev``) and then
+run in run ``clean-4``, a fresh clone with an empty build folder that rebuilt
+release 1.0 and made the ECO on it.
+
+Patch
+-----
+
+Synthesis of the patched RTL gave 60,007 cells against release 1.0's 59,505,
+54,442 logic cells against 54,085, and 11,681 registers against 11,615. Every
+register of release 1.0 kept its name. ``scripts/eco1_patch.py`` found the 66
+new registers and 238 gates in their cones, whose inputs are 14 registers of
+release 1.0 (the held packet, the request synchronizer, acknowledge, the reset
+register and the two pipe ports' output registers) and the two ``pipeN_ready``
+port buffers::
+
+  eco1: 380 cells, 238 gates in the new registers' cones, 76 on the answer, the clock gate and scan enable
+  eco1: u_config.event_pipe0_stall$_SDFF_PP0_ and 11 gates of its cone at input286
+  eco1: u_config.event_pipe1_stall$_SDFF_PP0_ and 6 gates of its cone at input287
+  eco1: new cells legalized, largest move 15.3 um
+  eco1: 515 of 88274 fill and decap cells gave way
+  eco1: 737 fill and decap cells in the sites left free
+
+The 76 further cells are the read of 0x1A and 0x1B on the 33 answer registers
+(8 of decode, an OAI22 and an OR2 a data bit, an AND3 on the error bit), the
+two gates on the counter gate's enable, and the scan enable buffer. The
+estimate was about 330 cells, so the 380 are 15% over it and within the goal
+of twice the estimate.
+
+What failed on the way
+----------------------
+
+Every trial below ran on run ``clean-3``'s final database, which is equal to
+run ``clean-4``'s.
+
+Fill. ``filler_placement`` after the legalization placed 87,984 fill cells over
+the 87,737 that had gone back under their own names. The ECO now fills only
+the sites that the 515 removed cells left free, with plain fill, since a
+decap cell carries M1 beside the pins around it.
+
+Anchoring. The first placement put the counters and their cones at the pipe
+port buffers too, because the search for a register's cone went on through
+the event register into its cone. It now stops at every register.
+
+Scan enable. The new flops first took the scan enable net of their nearest
+neighbour, which made ten leaves of the scan enable tree, of 30 to 85 pins,
+touched nets. A buffer of their own on the port's net replaced them.
+
+Detailed route. The database holds release 1.0's route guides for 64,542 of
+its 64,576 nets, and the detailed router routes every net that has guides.
+
+* With every guide in place, the router redid the whole die. Pin access took
+  9 minutes 43 seconds at 6 threads, and after 13 minutes of the first
+  iteration it stopped on a net that the ECO had not touched, as the delay
+  cell step of run ``clean-3`` had on the same pin::
+
+    [ERROR DRT-1231] Pin u_frontend.u_staging.g_pipe\[0\].g_slot\[8\].warp_q\[2\]$_DFF_P_/SE does not have access point
+
+* With only the 445 touched nets' guides kept, the router stopped on the same
+  pin after 24 minutes. The ECO then routed that net as well and started
+  again, and the router reached 1,334 violations in the first iteration,
+  1,188 after the fourth and the same after the 64th, and left nets open. 386
+  of the violations were on touched nets, against wires of nets that it could
+  not move, and the rest were on clock nets against the rails in places that
+  the ECO had not reached, which the router flags only while those nets are
+  fixed. A standalone ``pin_access`` on the same database found an access
+  point for every pin, so the missing one comes from the router's own state.
+* The nets whose guides come within 3 um of a touched net's new guides, 10,404
+  of them, are now routed again on their release 1.0 guides, and the other
+  54,073 keep their wires without guides. A stop at DRT-1231 adds the net of
+  the pin to the touched nets and starts the route again, up to four times.
