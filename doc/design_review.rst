@@ -279,9 +279,9 @@ function or a target, and minor ones break a corner case or a flow step.
        check on the patched RTL.
      - ``make signoff``
    * - R27
-     - The 66 new flops on two chains leave chains 0 and 1 at 1,671 and
-       1,672 flops against 1,638 to 1,640 on the others, so a shift takes
-       33 cycles (2%) longer than with equal chains.
+     - The 64 new counter flops on two chains leave chains 0 and 1 at 1,670
+       and 1,672 flops against 1,639 and 1,640 on chains 2 to 6, so a shift
+       takes 32 cycles (2%) longer than with equal chains.
      - Minor
      - None. Each chain's new counter flops go in one run inside its
        counter-gate stretch, since links between clock gates cost hold

@@ -593,6 +593,28 @@ sources the sign-off command's helper ``/opt/signoff/sdc.tcl`` to pick the
 reference registers, so it can be read only where that command is installed.
 ``isu_func.sdc`` and ``isu_shift.sdc`` name the registers and need no helper.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the pipe stall counters (Humanes-ISU specification,
+Release 1.1) as an ECO on release 1.0's final database, run ``clean-4``
+(run record Functional ECO 1). Its views are written by ``make views`` into
+``build/eco1/views`` with the same names and content as release 1.0's.
+
+* Ports, pin shapes, pin order, outline, keep-out, macros, grid and clock
+  pins are those of release 1.0, and no cell of release 1.0 moved. Sign-off's
+  frozen check compares them with release 1.0's final database.
+* ``pipe0_ready`` and ``pipe1_ready`` each gain one gate load behind their
+  port buffers, so the load at the pins is unchanged. The port budgets stand,
+  and the port registers' clock arrivals are given below.
+* Register reads of 0x1A and 0x1B answer the counts with the error bit clear
+  (release 1.0: data 0, error set). A chip's register software that probed
+  those addresses as unmapped must change. 0x1C stays unmapped.
+* Chains 0 and 1 hold 1,670 and 1,672 flops, chains 5 and 6 1,640 and 1,639,
+  and the others as in release 1.0, so a full shift takes 1,672 cycles.
+
+@@RELEASE11@@
+
 Not run
 -------
 

@@ -498,8 +498,9 @@ final           the final stage and GDS of release 1.0, on this database
 
 The counter flops go to chains 0 and 1, which hold the counter gate's
 stretches, and the two event flops to chains 5 and 6 beside the pipe ports.
-Chains 0 and 1 are then 31 and 33 flops longer than the others, so a shift
-takes 2% longer (Humanes-ISU design review, R27).
+Chains 0 and 1 then hold 1,670 and 1,672 flops against 1,639 and 1,640 on
+chains 2 to 6, so a shift takes 32 cycles (2%) longer than with equal chains
+(Humanes-ISU design review, R27).
 
 Implementation flow
 -------------------

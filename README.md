@@ -6,7 +6,8 @@ through a 16 KB four-way clause cache into a staging file, and streams staged
 clauses of up to eight 128-bit tuples to two execution pipes once their
 results have returned. The block is one flat level, `isu`, on ASAP7 with the
 metal stack cut to M1..M7, clocked at 900 MHz, with about 59,000 cells at synthesis and 15
-SRAM macros.
+SRAM macros. Release 1.1 adds two read-only counters of each pipe's
+back-pressure on the register ring, made as an ECO on release 1.0's layout.
 
 ![Final layout of run clean-3, cells coloured by unit, the keep-out in red](runs/final.png)
 
@@ -48,6 +49,18 @@ figures of run `clean-3`.
 | Stack | no shape above M7 | none above M7 | 38ba395, run clean-3 |
 | DRC and LVS | as a stock block | pass (DRC on 68 of 340 windows; LVS traced to cell pins) | 38ba395, run clean-3 |
 | Views read back | model within +10 and -20 ps of the flat block | +5.7 and -7.5 ps (slow), +3.8 and -3.9 ps (fast) | 38ba395, run clean-3, `make views` |
+
+## Releases
+
+| Release | Commit | Configuration | Verdict |
+|---|---|---|---|
+| 1.0 | 14c738e | `signoff/isu.toml`, `design.json`, build `build/isu` | SIGNOFF PASS, release run on run clean-3's build (runs/clean-3.rst); rebuilt from a fresh clone in run clean-4 with the same figures and SIGNOFF PASS |
+| 1.1 | @@COMMIT11@@ | `signoff/isu_eco1.toml`, `eco/isu_eco1.json`, build `build/eco1` | @@VERDICT11@@ |
+
+Release 1.1 keeps release 1.0's RTL, testbench, constraints and stage
+scripts as they are. Its RTL and testbench changes are the patches in `eco/`,
+which `make` applies to copies in `build/eco1/src`, and its layout is made by
+`flow/eco1.tcl` on release 1.0's final database (runs/eco1.rst).
 
 ## Closed and open
 
@@ -99,6 +112,7 @@ sign-off and is not part of this repository. The ASAP7 kit is read from
 | Command | Result |
 |---|---|
 | `make test` | the test command: lock, design, bench, coverage and mutants through `signoff` |
+| `make eco1_test` | the same for release 1.1, on the patched copies of the RTL and testbench |
 | `make model` | the clause-level performance model |
 | `make platform` | the seven-layer platform derived from the kit, in `build/platform/asap7_m7` |
 | `make synth` | synthesis at the slow corner |
@@ -109,9 +123,10 @@ sign-off and is not part of this repository. The ASAP7 kit is read from
 | `make cts`, `make route` | the clock tree and routing stages, with repair at global route |
 | `make eco` | setup, hold and slew repair by threshold-voltage swaps of one size, clock buffers included, made on the routed database from its extracted parasitics |
 | `make final` | the final database, netlist and SPEF, the GDS and its stack check |
-| `make views` | the hand-off views in `build/isu/views`: abstract LEF with the keep-out open on M1..M4, late and early Liberty timing models for the slow and the fast corner, the clock arrivals the port budgets count from, netlist, SPEF, SDC of each mode, GDS and the stack script; the abstract is checked against the routed database, and the models are read back under a top level (`tests/cases/isu_top.v`) and compared with the flat block's own timing |
+| `make eco1`, `make eco1_final` | release 1.1: synthesis of the patched RTL, the ECO on release 1.0's final database, release 1.0's swap repair on it, then its final database and GDS in `build/eco1` |
+| `make views` | the hand-off views in `build/isu/views` and, for release 1.1, `build/eco1/views`: abstract LEF with the keep-out open on M1..M4, late and early Liberty timing models for the slow and the fast corner, the clock arrivals the port budgets count from, netlist, SPEF, SDC of each mode, GDS and the stack script; the abstract is checked against the routed database, and the models are read back under a top level (`tests/cases/isu_top.v`) and compared with the flat block's own timing |
 | `make endpoints` | the ten worst setup (slow) and hold (fast) endpoints of the final design in modes `func` and `shift`, and the hold buffers by the class of pin they delay |
-| `make signoff` | the whole sign-off of the final design with the endpoint reports, then the project's own checks on it: outline, utilization, keep-out, pins, macros, layers, Vt mix and chains, M6 and M7 track share, stack, cell count, scan shift through every chain of the final netlist, and the four-state reset check |
+| `make signoff` | for release 1.0 and then release 1.1, the whole sign-off of the final design, then the project's own checks on it: outline, utilization, keep-out, pins, macros, layers, Vt mix and chains, M6 and M7 track share, stack, cell count, scan shift through every chain of the final netlist, and the four-state reset check of its RTL; it fails if either release fails |
 
 The seven-layer platform is derived from the installed kit, not copied:
 `make platform`, or `FLOW_HOME=... python3 scripts/make_platform.py --out DIR`
