@@ -73,3 +73,17 @@ its 64,576 nets, and the detailed router routes every net that has guides.
   of them, are now routed again on their release 1.0 guides, and the other
   54,073 keep their wires without guides. A stop at DRT-1231 adds the net of
   the pin to the touched nets and starts the route again, up to four times.
+
+Run clean-4, first pass. With the nets beside the touched ones, 445 touched
+and 10,404 beside them, the router reached no DRT-1231, and its count fell
+from 14,744 after the first pass to 2,145, 1,604, 866, 822 and 813, and stayed
+there: each pass took five to seven minutes at 12 threads. Of the 813 left
+after the sixth pass, 605 were clock nets against the rails and 186 more
+involved clock nets, all held fixed, in places that the ECO did not reach,
+such as the warp table's gated clocks at y = 16 to 33 um; 9 were on touched
+nets. The route was then capped at six passes (about 810 violations, 9 on
+touched nets, after 52 minutes). The router then reported nets left
+unrouted, and the stage stopped before it wrote its database. A net whose
+wires the global router takes while it routes the touched nets now keeps its
+guides, the nets left without wires are listed instead of stopping the stage,
+and sign-off's routing check judges opens and shorts.

@@ -17,6 +17,7 @@ isu       3be9e2b  GDS, whole sign-off       +5.7 (extracted)     0         +1.4
 clean-1   9b48df5  GDS, whole sign-off       +6.6 (extracted)     0         -4.3 (fast)      0         0                  9,190
 clean-2   9c6e76f  GDS, whole sign-off       -17.4 (extracted)    -56.7     -12.8 (slow)     0         0                  9,282
 clean-3   38ba395  GDS, whole sign-off       +7.2 (extracted)     0         +1.5 (fast)      0         0                  9,288
+eco1-dev  424d148  ECO route, not converged  ―                    ―         ―                ―         1,188 (router)     ―
 ========  =======  ========================  ===================  ========  ===============  ========  =================  ===============
 
 Records: ``sizing.rst`` (warps against cell count), ``place-1.rst`` (first
@@ -27,4 +28,7 @@ its whole sign-off), ``clean-1.rst`` (the loaded wakeup tail, the clock tree
 and hold buffers, and the first rebuild from a clean checkout), ``clean-2.rst`` (the second
 rebuild, with the fixes of the first), ``clean-3.rst`` (the third rebuild,
 which passed every sign-off check, and the release run),
+``eco1.rst`` (release 1.1 as an ECO on release 1.0's database: the trials of
+run ``eco1-dev`` on run ``clean-3``'s database and run ``clean-4``, a fresh
+clone that rebuilt release 1.0 and made the ECO),
 ``signoff.csv`` (sign-off's own record of its runs).
