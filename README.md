@@ -86,7 +86,7 @@ Closed, each with its run record:
 Open:
 
 * Release 1.1 has not been through sign-off. Its bench, coverage and
-  mutants pass on the patched RTL (16 of 16 runs, 99.5% of lines and
+  mutants pass on the patched RTL (all 12 runs, 99.5% of lines and
   branches, 29 of 30 and 19 of 20 mutants, `make eco1_test` at this commit's
   ECO files). The ECO's first route in run `clean-4` stopped with nets that
   the router reported unrouted, and about 810 router violations on clock nets
