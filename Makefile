@@ -9,6 +9,11 @@ DESIGN_JSON ?= design.json
 RUN ?= isu
 
 BUILD = build/$(RUN)
+# release 1.1, the functional ECO on release 1.0's final database (section "functional ECO 1" below); set
+# here, since the sign-off and views targets name its files
+ECO_RUN = eco1
+ECO_BUILD = build/$(ECO_RUN)
+ECO_SOURCE = $(ECO_BUILD)/src
 OPENROAD_PYTHON = openroad -no_splash -no_init -python
 PLATFORM_DIR = build/platform/asap7_m7
 
@@ -244,9 +249,6 @@ reset_check:
 
 # functional ECO 1 (release 1.1): the pipe stall counters, patched into a copy of the RTL and testbench and
 # made on release 1.0's final database
-ECO_RUN = eco1
-ECO_BUILD = build/$(ECO_RUN)
-ECO_SOURCE = $(ECO_BUILD)/src
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(wildcard rtl/*.sv))
 ECO_STAMPS = $(ECO_BUILD)/stamps
 ECO_RTL_INPUTS = $(wildcard rtl/*.sv) eco/rtl.patch

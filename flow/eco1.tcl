@@ -668,30 +668,27 @@ global_connect
 write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 step_done "database with the patch placed written"
 
-# incremental route of the touched nets
-# Each touched net loses its wires and is joined again pin by pin inside an incremental global route, so
-# that the global router gives it new guides. The database keeps release 1.0's guides, and the detailed
-# router routes every net that has guides: with them all in place it reran the whole die. With only the
-# touched nets' guides kept, it could not move the wires beside them and left 386 violations and open
-# nets. So the nets whose guides come within 3 um of a touched net's new guides are routed again as well,
-# on their old guides, and every other net keeps its wires and loses its guides.
+# route of the touched nets
+# Each touched net loses its wires, and a global route of the whole design gives every net new guides:
+# an incremental global route (-start_incremental, -end_incremental) on a database read from disk gave
+# the touched nets no guides, since the global router holds no routes of its own until it has run once in
+# the session. The detailed router routes every net that has guides. With every net's guides in place it
+# would reroute the whole die; with only the touched nets' guides, it could not move the wires beside
+# them and left violations and open nets. So the nets whose new guides come within 3 um of a touched
+# net's guides are routed again as well, and every other net keeps its release 1.0 wires and loses its
+# guides. A net whose wires cross a new cell is among them, since the touched nets' guides cover every
+# new cell.
 proc route_guides {} {
-    global_route -start_incremental
     foreach name [dict keys $::touched] {
         set net [$::block findNet $name]
-        if {$net eq "NULL"} {
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
     }
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+    set report $::env(REPORTS_DIR)/6_eco_congestion.rpt
+    if {[catch {global_route -congestion_report_file $report} message]} {
+        utl::error FLW 413 "eco1: global route overflows, see $report: $message"
+    }
 
     # bins of 5 um that the touched nets' guides reach, 3 um wider
     set bin [expr {5 * $::dbu}]
@@ -736,7 +733,7 @@ proc route_guides {} {
                 break
             }
         }
-        # a net that the global router took the wires of keeps its guides as well
+        # a net of two pins or more without wires is routed as well
         if {$near && [$net getSigType] eq "SIGNAL" || [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
             dict set ::neighbours [$net getName] 1
             if {[$net getWire] ne "NULL"} {
@@ -785,20 +782,32 @@ for {set attempt 1} {1} {incr attempt} {
     dict unset neighbours [$net getName]
     utl::report "eco1: attempt $attempt stopped at $pin_inst/$pin_name, net [$net getName] rerouted as well"
 }
+# the timing repair of release 1.0's ECO stage runs next, on this database under release 1.0's name; the
+# lines below only report on it
+write_db $::env(RESULTS_DIR)/6_route.odb
+
+# a violation is on the patch when one of its sources is a touched net or a new cell
+set patch_sources {}
+foreach name [dict keys $touched] {
+    dict set patch_sources net:$name 1
+}
+foreach inst $new_cells {
+    dict set patch_sources inst:[$inst getName] 1
+}
 set markers 0
 set patched 0
 set handle [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
-foreach block [lrange [split [string map [list "violation type:" \x01] [read $handle]] \x01] 1 end] {
+foreach marker [lrange [split [string map [list "violation type:" \x01] [read $handle]] \x01] 1 end] {
     incr markers
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $block] {
-        if {[dict exists $touched $name]} {
+    foreach name [regexp -all -inline {(?:net|inst):\S+} $marker] {
+        if {[dict exists $patch_sources $name]} {
             incr patched
             break
         }
     }
 }
 close $handle
-utl::report "eco1: $markers router violations left, $patched of them on touched nets"
+utl::report "eco1: $markers router violations left, $patched of them on touched nets or new cells"
 
 set handle [open $::env(RESULTS_DIR)/6_eco_rerouted.txt w]
 puts $handle [join [lsort [concat [dict keys $touched] [dict keys $neighbours]]] "\n"]
@@ -822,5 +831,3 @@ if {![design_is_routed]} {
     utl::warn FLW 411 "eco1: the router reports nets left unrouted"
 }
 
-# the timing repair of release 1.0's ECO stage runs next, on this database under release 1.0's name
-write_db $::env(RESULTS_DIR)/6_route.odb
