@@ -491,8 +491,12 @@ scan and clock  new flops on the clock leaf of their nearest neighbour
                 behind the same gate, ``scan_en`` through a buffer of their
                 own, each chain's new flops in one run inside the stretch of
                 their clock gate
-route           the touched nets and the nets beside them routed again on
-                guides, every other net kept as it is
+route           a global route of the whole design for new guides; the
+                touched nets and the signal nets whose guides come within
+                3 um of theirs routed again, six passes of the detailed
+                router; every other net keeps its wires
+repair          release 1.0's ECO stage: setup, hold and slew repair by
+                threshold-voltage swaps on the routed database
 final           the final stage and GDS of release 1.0, on this database
 ==============  ============================================================
 

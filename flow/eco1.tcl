@@ -749,38 +749,74 @@ proc route_guides {} {
 }
 set neighbours {}
 
-# The router's count levels off after four passes at about 800 violations, three quarters of them on
-# clock nets that it holds fixed, against the rails, all over the die where the ECO changed nothing, as
-# release 1.0 drew them. Each further pass took five minutes, so the route ends after the sixth, and
-# the violations left on touched nets are counted below.
-#
-# The detailed router may rip up an untouched net beside a new route, and it stops with DRT-1231 when
-# that net's pin has no access point, as the first trials did on a scan enable pin next to a rerouted
-# leaf. Such a net joins the touched nets, and the route starts again.
+# Two routes. "incremental" routes only the touched nets and the nets beside them, as described above.
+# In run clean-5 it stopped at DRT-1231 on a pin of a rerouted staging register, whose access points the
+# kept wires of other nets blocked, and a second attempt in the same session would have met the same
+# state, since a second global route in a session gave no new guides. "whole" (the default) routes every
+# signal and clock net again from the new global route's guides, as release 1.0's route stage did on the
+# same placement: only the placement, the grid and the pins stay as release 1.0 drew them.
+if {![info exists ::env(ECO1_ROUTE)]} {
+    set ::env(ECO1_ROUTE) whole
+}
 source $::env(FASTROUTE_TCL)
-for {set attempt 1} {1} {incr attempt} {
-    route_guides
-    step_done "global route, attempt $attempt"
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -droute_end_iter 6 \
-            -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-            -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
-            -drc_report_iter_step 5 \
-            -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-        break
+if {$::env(ECO1_ROUTE) eq "whole"} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        if {![dict exists $touched [$net getName]]} {
+            dict set neighbours [$net getName] 1
+        }
     }
-    if {$attempt >= 4 || ![regexp {Pin (\S+)/(\w+) does not have access point} $text -> pin_inst pin_name]} {
-        utl::error FLW 412 "eco1: detailed route failed: $message"
+    set report $::env(REPORTS_DIR)/6_eco_congestion.rpt
+    if {[catch {global_route -congestion_report_file $report} message]} {
+        utl::error FLW 413 "eco1: global route overflows, see $report: $message"
     }
-    set net [[[$block findInst $pin_inst] findITerm $pin_name] getNet]
-    dict set touched [$net getName] 1
-    dict unset neighbours [$net getName]
-    utl::report "eco1: attempt $attempt stopped at $pin_inst/$pin_name, net [$net getName] rerouted as well"
+    utl::report "eco1: every net routed again, [dict size $touched] of them touched"
+    step_done "global route"
+    detailed_route \
+        -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
+        -drc_report_iter_step 5 \
+        -verbose 1
+} elseif {$::env(ECO1_ROUTE) eq "incremental"} {
+    # The router's count levels off after four passes at about 800 violations, three quarters of them on
+    # clock nets that it holds fixed, against the rails, all over the die where the ECO changed nothing, as
+    # release 1.0 drew them. Each further pass took five minutes, so the route ends after the sixth, and
+    # the violations left on touched nets are counted below.
+    #
+    # The detailed router may rip up an untouched net beside a new route, and it stops with DRT-1231 when
+    # that net's pin has no access point, as the first trials did on a scan enable pin next to a rerouted
+    # leaf. Such a net joins the touched nets, and the route starts again.
+    for {set attempt 1} {1} {incr attempt} {
+        route_guides
+        step_done "global route, attempt $attempt"
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -droute_end_iter 6 \
+                -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+                -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
+                -drc_report_iter_step 5 \
+                -verbose 1
+        } message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$attempt >= 4 || ![regexp {Pin (\S+)/(\w+) does not have access point} $text -> pin_inst pin_name]} {
+            utl::error FLW 412 "eco1: detailed route failed: $message"
+        }
+        set net [[[$block findInst $pin_inst] findITerm $pin_name] getNet]
+        dict set touched [$net getName] 1
+        dict unset neighbours [$net getName]
+        utl::report "eco1: attempt $attempt stopped at $pin_inst/$pin_name, net [$net getName] rerouted as well"
+    }
+} else {
+    utl::error FLW 414 "eco1: ECO1_ROUTE is $::env(ECO1_ROUTE), not whole or incremental"
 }
 # the timing repair of release 1.0's ECO stage runs next, on this database under release 1.0's name; the
 # lines below only report on it
