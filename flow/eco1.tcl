@@ -14,6 +14,29 @@ proc step_done {what} {
     set ::start_time [clock seconds]
 }
 
+# hold margin for the route
+# The ECO routes every net again (below), which moved hold at the fast corner by up to 7 ps: in run
+# clean-5, release 1.0's 1.5 ps on a staging write-data pin became -5.8 ps after release 1.0's swap
+# repair, with 4 misses that no swap mended. So each endpoint with under 10 ps of hold slack in release
+# 1.0's extracted timing, and over 80 ps of setup slack, gets a delay cell in front of it, placed at the
+# endpoint's pin.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $::env(ECO_START)].spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -slack_max 10 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend hold_ends [get_full_name [$path pin]]
+}
+set hold_pins {}
+foreach name $hold_ends {
+    if {[sta::pin_property [get_pins $name] slack_max] > 80.0} {
+        lappend hold_pins $name
+    }
+}
+utl::report "eco1: [llength $hold_ends] endpoints under 10 ps of hold, [llength $hold_pins] of them with over 80 ps of setup"
+
 # cells of release 1.0, which keep their places
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -158,8 +181,12 @@ set high_bits [gate_output read_high AND4x1_ASAP7_75t_R A $write_n B $address_n(
 set low_bits [gate_output read_low NOR3x1_ASAP7_75t_R A $address_n(4) B $address_n(3) C $address_n(1)]
 set read_stalls [gate_output read_stalls AND4x1_ASAP7_75t_R A $high_bits B $address_n(2) C $low_bits D $access]
 set address_0 [gate_output address_0 INVx1_ASAP7_75t_R A $address_n(0)]
-set read_pipe0_n [gate_output read_pipe0_n NAND2x1_ASAP7_75t_R A $read_stalls B $address_n(0)]
-set read_pipe1_n [gate_output read_pipe1_n NAND2x1_ASAP7_75t_R A $read_stalls B $address_0]
+# each select drives 32 OAI22 pins and the error bit's AND3: a NAND2x1 alone gave 760 ps of slew at them
+# (run clean-5), so a buffer drives them
+set read_pipe0_n [gate_output read_pipe0_buf BUFx4f_ASAP7_75t_R A \
+    [gate_output read_pipe0_n NAND2x1_ASAP7_75t_R A $read_stalls B $address_n(0)]]
+set read_pipe1_n [gate_output read_pipe1_buf BUFx4f_ASAP7_75t_R A \
+    [gate_output read_pipe1_n NAND2x1_ASAP7_75t_R A $read_stalls B $address_0]]
 
 proc register_inst {name} {
     set inst [$::block findInst [db_name $name]]
@@ -197,6 +224,30 @@ set scan_port_buffer [[lindex [$scan_port_net getITerms] 0] getInst]
 set scan_enable [new_net ${prefix}scan_enable]
 gate scan_enable BUFx4_ASAP7_75t_R A $scan_port_net Y $scan_enable
 utl::report "eco1: [llength $new_cells] cells, [expr {$cone_count - [dict size $new_registers]}] gates in the new registers' cones, [expr {[llength $new_cells] - $cone_count}] on the answer, the clock gate and scan enable"
+
+# delay cells for hold, each in front of its endpoint pin only
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_R]
+set hold_places {}
+set index 0
+foreach name $hold_pins {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    touch $net
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $pin \
+        -buffer_name ${prefix}hold_$index -net_name ${prefix}hold_${index}_net
+    set delay [[[$iterm getNet] getFirstOutput] getInst]
+    if {[[$delay getMaster] getName] ne "HB1xp67_ASAP7_75t_R"} {
+        utl::error FLW 415 "eco1: no delay cell in front of $name"
+    }
+    lappend new_cells $delay
+    touch [$iterm getNet]
+    set box [$iterm getBBox]
+    dict set hold_places [$delay getName] [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    incr index
+}
+set_dont_use $::env(DONT_USE_CELLS)
+utl::report "eco1: [dict size $hold_places] delay cells for hold"
 step_done "netlist patched"
 
 # places
@@ -263,6 +314,11 @@ foreach name [dict keys $new_registers] {
         $inst swapMaster [$db findMaster [string map {SDFHx1 SDFHx2} [[$inst getMaster] getName]]]
         utl::report "eco1: $name and [expr {[llength $cone] - 1}] gates of its cone at [[[$port getFirstOutput] getInst] getName]"
     }
+}
+
+dict for {name place} $hold_places {
+    dict set places $name $place
+    dict set anchored $name 1
 }
 
 for {set round 0} {$round < 40} {incr round} {
