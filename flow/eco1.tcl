@@ -221,8 +221,59 @@ connect_pin $gate_cell ENA [gate_output counter_enable OR2x2_ASAP7_75t_R A $enab
 # so that no leaf of the scan enable tree, with its 40 or so pins, is rerouted.
 set scan_port_net [[$block findBTerm scan_en] getNet]
 set scan_port_buffer [[lindex [$scan_port_net getITerms] 0] getInst]
-set scan_enable [new_net ${prefix}scan_enable]
+# the net's name differs from the buffer's, since a netlist cannot hold a cell and a wire of one name
+set scan_enable [new_net ${prefix}scan_enable_net]
 gate scan_enable BUFx4_ASAP7_75t_R A $scan_port_net Y $scan_enable
+# clock of the new counters
+# Each leaf of the counter gate's tree drives 16 registers through a BUFx8. Hung on their neighbours'
+# leaves, the 64 new counters gave 123 ps of clock slew at the typical corner (limit 60 ps, run clean-5),
+# so they get leaves of their own: a copy of a leaf buffer for each 16, on the parent net of the leaf
+# nearest to the answer registers that the counters feed.
+set leaves {}
+set queue [list [[$gate_cell findITerm GCLK] getNet]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$cell getMaster] getName]]} {
+            lappend queue [[$cell findITerm Y] getNet]
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        lappend leaves [[$net getFirstOutput] getInst]
+    }
+}
+set box [[register_inst {u_ring_node.u_main.answer_data[0]$_SDFFCE_PP0P_}] getBBox]
+set leaf ""
+foreach cell $leaves {
+    set other [$cell getBBox]
+    set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+    if {$leaf eq "" || $distance < $best_distance} {
+        set leaf $cell
+        set best_distance $distance
+    }
+}
+set parent [[$leaf findITerm A] getNet]
+set gated {}
+foreach name [lsort -dictionary [dict keys $new_registers]] {
+    if {[dict get $new_registers $name] ne "clk"} {
+        lappend gated $name
+    }
+}
+for {set start 0} {$start < [llength $gated]} {incr start 16} {
+    set index [expr {$start / 16}]
+    set net [new_net ${prefix}counter_clock_${index}_net]
+    $net setSigType CLOCK
+    gate counter_clock_$index [[$leaf getMaster] getName] A $parent Y $net
+    foreach name [lrange $gated $start [expr {$start + 15}]] {
+        connect_pin [$block findInst $name] CLK $net
+    }
+}
+utl::report "eco1: [llength $gated] new counters on [expr {([llength $gated] + 15) / 16}] leaves of their own, on [$parent getName] beside [$leaf getName]"
+
 utl::report "eco1: [llength $new_cells] cells, [expr {$cone_count - [dict size $new_registers]}] gates in the new registers' cones, [expr {[llength $new_cells] - $cone_count}] on the answer, the clock gate and scan enable"
 
 # delay cells for hold, each in front of its endpoint pin only
@@ -331,7 +382,9 @@ for {set round 0} {$round < 40} {incr round} {
         set count 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 24} {
+            # the new counters' own clock leaves pull their buffers to their registers
+            if {$net eq "NULL" || [$net getITermCount] > 24
+                || [$net getSigType] ne "SIGNAL" && ![string match ${::prefix}counter_clock_* [$net getName]]} {
                 continue
             }
             foreach other [$net getITerms] {
@@ -562,7 +615,9 @@ foreach name [dict keys $new_registers] {
     }
     lassign [inst_centre $inst] x y
     set neighbour [nearest [dict get $groups $gate] $x $y]
-    connect_pin $inst CLK [[$neighbour findITerm CLK] getNet]
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+        connect_pin $inst CLK [[$neighbour findITerm CLK] getNet]
+    }
     connect_pin $inst SE $scan_enable
 
     # nearest chain with room, among those that hold registers of the same gate
@@ -676,13 +731,16 @@ step_done "clock, enable and chains joined"
 
 # register outputs that drive many loads: each new load joins the nearest net behind the register's
 # buffers, as the start cells do
+# (a new buffer is never followed: the first trials followed a new cell's own output back to its input, and
+# sign-off found 11 such loops in run clean-5)
 proc buffered_nets {net} {
     set nets [list $net]
     set index 0
     while {$index < [llength $nets]} {
         foreach iterm [[lindex $nets $index] getITerms] {
             set cell [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match BUF* [[$cell getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [string match BUF* [[$cell getMaster] getName]]
+                && [dict exists $::start_cells [$cell getName]]} {
                 lappend nets [[$cell findITerm Y] getNet]
             }
         }

@@ -31,14 +31,29 @@ foreach register $eco_registers {
         utl::error FLW 421 "eco1 clock: no register $name"
     }
     set net [[$inst findITerm CLK] getNet]
+    # the start registers on the register's leaf; on a leaf of the ECO's own, those on its sibling leaves,
+    # whose buffers share its buffer's parent net
+    set leaf_nets [list $net]
+    set leaf_driver [[$net getFirstOutput] getInst]
+    if {[string match eco1_* [$leaf_driver getName]]} {
+        set leaf_nets {}
+        foreach sibling [[[$leaf_driver findITerm A] getNet] getITerms] {
+            set cell [$sibling getInst]
+            if {[$sibling isInputSignal] && [string match BUF* [[$cell getMaster] getName]] && $cell ne $leaf_driver} {
+                lappend leaf_nets [[$cell findITerm Y] getNet]
+            }
+        }
+    }
     set slow {}
     set fast {}
-    foreach iterm [$net getITerms] {
-        set other [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match SDFH* [[$other getMaster] getName]] && ![string match *stall* [$other getName]]} {
-            lassign [arrivals $other] other_slow other_fast
-            lappend slow $other_slow
-            lappend fast $other_fast
+    foreach leaf_net $leaf_nets {
+        foreach iterm [$leaf_net getITerms] {
+            set other [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match SDFH* [[$other getMaster] getName]] && ![string match *stall* [$other getName]]} {
+                lassign [arrivals $other] other_slow other_fast
+                lappend slow $other_slow
+                lappend fast $other_fast
+            }
         }
     }
     if {![llength $slow]} {
