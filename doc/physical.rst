@@ -472,7 +472,8 @@ Release 1.1 ECO
 
 Release 1.1 (Humanes-ISU specification, Release 1.1) is made as an ECO on
 release 1.0's final database, so the outline, pins, macros, grid, clock tree
-and every cell of release 1.0 stay where they are. ``make eco1`` runs it after
+and every cell of release 1.0 stay where they are; the wires do not, since
+the route that stands routes every net again. ``make eco1`` runs it after
 release 1.0's final stage, in ``build/eco1``:
 
 ==============  ============================================================
@@ -482,19 +483,27 @@ patch           RTL and testbench patches from ``eco/`` applied to copies
 synthesis       the patched RTL, with release 1.0's settings
 netlist         the cones of the new registers copied from that netlist with
                 its register names (``scripts/eco1_patch.py``), and a term on
-                each answer register and on the counter clock gate's enable
+                each answer register, with a buffer on each counter select,
+                and on the counter clock gate's enable
 placement       each new cell at the mean of its pins, the stall event
                 registers and their cones at the pipe ports' buffers, then
                 legalized with every start cell locked; fill cells give way
                 and the sites left over are filled again
-scan and clock  new flops on the clock leaf of their nearest neighbour
-                behind the same gate, ``scan_en`` through a buffer of their
-                own, each chain's new flops in one run inside the stretch of
-                their clock gate
-route           a global route of the whole design for new guides; the
-                touched nets and the signal nets whose guides come within
-                3 um of theirs routed again, six passes of the detailed
-                router; every other net keeps its wires
+scan and clock  the 64 counters on four leaf buffers of their own, copies
+                of a leaf buffer of the counter gate's tree on its parent
+                net; the two event flops on the leaf of their nearest
+                neighbour on the free clock; ``scan_en`` through a buffer of
+                their own; each chain's new flops in one run inside the
+                stretch of their clock gate
+hold            a delay cell in front of each endpoint with under 10 ps of
+                hold in release 1.0's extracted timing and over 80 ps of
+                setup, placed at the endpoint's pin
+route           every signal and clock net routed again from a new global
+                route, as in release 1.0's route stage (``ECO1_ROUTE =
+                whole``); the route of only the touched nets and those
+                within 3 um of them (``ECO1_ROUTE = incremental``) stopped
+                at a pin that kept wires blocked (Functional ECO 1 run
+                record)
 repair          release 1.0's ECO stage: setup, hold and slew repair by
                 threshold-voltage swaps on the routed database
 final           the final stage and GDS of release 1.0, on this database

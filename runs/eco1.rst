@@ -1,11 +1,13 @@
-Functional ECO 1: pipe stall counters (runs eco1-dev and clean-4)
-=================================================================
+Functional ECO 1: pipe stall counters (runs eco1-dev, clean-4 and clean-5)
+==========================================================================
 
 Release 1.1 adds ``PIPE0_STALLS`` and ``PIPE1_STALLS`` (Humanes-ISU
 specification, Release 1.1) as an ECO on release 1.0's final database. The
-stage was developed on run ``clean-3``'s build (run ``eco1-dev``) and then
-run in run ``clean-4``, a fresh clone with an empty build folder that rebuilt
-release 1.0 and made the ECO on it.
+stage was developed on run ``clean-3``'s build (run ``eco1-dev``), run in run
+``clean-4``, a fresh clone with an empty build folder that rebuilt release
+1.0 and stopped in the ECO's route, and then in run ``clean-5``, a fresh clone
+at c2988ad with an empty build folder on a new machine, whose route and
+repair are described below.
 
 Patch
 -----
@@ -87,3 +89,56 @@ unrouted, and the stage stopped before it wrote its database. A net whose
 wires the global router takes while it routes the touched nets now keeps its
 guides, the nets left without wires are listed instead of stopping the stage,
 and sign-off's routing check judges opens and shorts.
+
+Run clean-5. The clone at c2988ad rebuilt release 1.0 at 8 threads in 89
+minutes to the GDS, and its sign-off gave SIGNOFF PASS with every own check
+passing and ``runs/signoff.csv`` unchanged (setup +7.2 ps, hold +1.5 ps, as in
+run ``clean-3``). The ECO then failed three times before the route that
+stands:
+
+* The route of the touched nets and their neighbours, as left by run
+  ``clean-4``, ended its six passes with 810 violations in 33 minutes, and
+  the stage then stopped on an error of its own report (a loop variable that
+  overwrote the block) before it wrote its database. 15 of the violations
+  were on touched nets or new cells, among them 14 shorts, three of them
+  where release 1.0 wires of nets that the ECO kept crossed the pins of new
+  counter flops (``u_config.pipe1_stalls[5]``, ``[10]`` and
+  ``u_config.pipe0_stalls[8]``).
+* A test on the placed database showed why those nets were kept: the
+  incremental global route (``-start_incremental``, ``-end_incremental``)
+  gave the touched nets no guides, since the global router holds no routes
+  of its own on a database read from disk, so the neighbours had been chosen
+  from release 1.0's guides of the old touched nets only. A global route of
+  the whole design gave the new nets their guides (``eco1_net_51``: 0 before,
+  19 after) in 17 seconds.
+* With that global route, 22,874 nets came within 3 um of the touched nets'
+  guides. After 17 minutes the detailed router stopped at DRT-1231 on
+  ``u_frontend.u_staging.g_pipe[1].g_slot[4].const_base_q[3]`` pin SI, whose
+  access points the kept wires around it blocked, and a second attempt in
+  the same session met the same state, since a second global route there gave
+  no new guides. The run was stopped.
+* The ECO then routed every signal and clock net again from the new global
+  route's guides (``ECO1_ROUTE=whole``), as release 1.0's route stage did:
+  0 violations after nine passes in 30 minutes. Release 1.0's swap repair on
+  it left -966 ps of setup and -5.8 ps of hold, 4 misses: the two counter
+  selects, each a NAND2x1 on 33 pins, had 760 ps of slew at their loads (limit
+  320 ps), and the new route moved hold on the staging write-data pins, whose
+  margin was 1.5 ps, by up to 7 ps. A BUFx4f now drives each select, and a
+  delay cell (HB1xp67) stands in front of each endpoint with under 10 ps of
+  hold in release 1.0's extracted timing and over 80 ps of setup, 103 of
+  them, placed at the endpoint's pin before the route.
+* Sign-off of that database (the first sign-off of an ECO database) failed
+  14 checks and found three more faults of the stage. The scan enable buffer
+  and its net had one name, ``eco1_scan_enable``, which a netlist cannot
+  hold, so every check that reads the final netlist stopped (rtl, equiv,
+  structure, crossings, power, ir, frozen, gatesim) and the net read as
+  unextracted. The reselection of buffered nets followed the new buffers
+  too, and 11 of them (the copies of the held address and of
+  ``pipeN_ready``) took their own outputs as inputs: 11 loops, and the
+  stall event registers' inputs unconstrained. And the 64 counters, hung on
+  their neighbours' leaves of the counter tree, gave 123 ps of clock slew at
+  the typical corner (limit 60 ps) and 4 hold misses of up to -5.8 ps from
+  the event registers to the counters. The net is now
+  ``eco1_scan_enable_net``, only release 1.0's buffers are followed, and the
+  counters get four leaf buffers of their own, copies of the leaf buffer
+  nearest to the answer registers on its parent net, 16 counters each.

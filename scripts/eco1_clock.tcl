@@ -31,13 +31,14 @@ foreach register $eco_registers {
         utl::error FLW 421 "eco1 clock: no register $name"
     }
     set net [[$inst findITerm CLK] getNet]
-    # the start registers on the register's leaf; on a leaf of the ECO's own, those on its sibling leaves,
-    # whose buffers share its buffer's parent net
+    # the start registers on the register's leaf; on a leaf of the ECO's own, those on its buffer's input
+    # net and on the leaves that share that net
     set leaf_nets [list $net]
     set leaf_driver [[$net getFirstOutput] getInst]
     if {[string match eco1_* [$leaf_driver getName]]} {
-        set leaf_nets {}
-        foreach sibling [[[$leaf_driver findITerm A] getNet] getITerms] {
+        set parent [[$leaf_driver findITerm A] getNet]
+        set leaf_nets [list $parent]
+        foreach sibling [$parent getITerms] {
             set cell [$sibling getInst]
             if {[$sibling isInputSignal] && [string match BUF* [[$cell getMaster] getName]] && $cell ne $leaf_driver} {
                 lappend leaf_nets [[$cell findITerm Y] getNet]
@@ -62,7 +63,7 @@ foreach register $eco_registers {
     lassign [arrivals $inst] own_slow own_fast
     set leaf_slow [mean $slow]
     set leaf_fast [mean $fast]
-    puts [format "%-44s %-40s %5d %8.1f %8.1f %8.1f %8.1f" [lindex $register 0] [$net getName] [llength $slow] \
+    puts [format "%-44s %-40s %5d %8.1f %8.1f %8.1f %8.1f" [lindex $register 0] [join [lmap leaf_net $leaf_nets {$leaf_net getName}] ,] [llength $slow] \
         $own_slow $leaf_slow $own_fast $leaf_fast]
     lset worst 0 [expr {max([lindex $worst 0], abs($own_slow - $leaf_slow))}]
     lset worst 1 [expr {max([lindex $worst 1], abs($own_fast - $leaf_fast))}]
