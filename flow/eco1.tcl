@@ -217,13 +217,6 @@ set stall1_n [[[register_inst {u_config.event_pipe1_stall$_SDFF_PP0_}] findITerm
 set stalls [gate_output stall_events NAND2x1_ASAP7_75t_R A $stall0_n B $stall1_n]
 connect_pin $gate_cell ENA [gate_output counter_enable OR2x2_ASAP7_75t_R A $enable B $stalls]
 
-# The new registers take scan_en from a buffer of their own on the port's net, beside the port's buffer,
-# so that no leaf of the scan enable tree, with its 40 or so pins, is rerouted.
-set scan_port_net [[$block findBTerm scan_en] getNet]
-set scan_port_buffer [[lindex [$scan_port_net getITerms] 0] getInst]
-# the net's name differs from the buffer's, since a netlist cannot hold a cell and a wire of one name
-set scan_enable [new_net ${prefix}scan_enable_net]
-gate scan_enable BUFx4_ASAP7_75t_R A $scan_port_net Y $scan_enable
 # clock of the new counters
 # Each leaf of the counter gate's tree drives 16 registers through a BUFx8. Hung on their neighbours'
 # leaves, the 64 new counters gave 123 ps of clock slew at the typical corner (limit 60 ps, run clean-5),
@@ -273,6 +266,22 @@ for {set start 0} {$start < [llength $gated]} {incr start 16} {
     }
 }
 utl::report "eco1: [llength $gated] new counters on [expr {([llength $gated] + 15) / 16}] leaves of their own, on [$parent getName] beside [$leaf getName]"
+
+# scan enable of the new counters
+# One buffer on the scan_en port's net for all 66 new registers gave 0.52 ns of slew at their SE pins
+# (limit 0.32 ns, run clean-5), so each group of 16 counters gets a buffer of its own, fed from the scan
+# enable net of a release 1.0 counter beside them, and each stall event register joins the scan enable
+# net of its nearest neighbour. (Net names differ from cell names, since a netlist cannot hold a cell and
+# a wire of one name.)
+set scan_source [[[register_inst {u_config.retires[0]$_SDFF_PP0_}] findITerm SE] getNet]
+for {set start 0} {$start < [llength $gated]} {incr start 16} {
+    set index [expr {$start / 16}]
+    set net [new_net ${prefix}scan_enable_${index}_net]
+    gate scan_enable_$index BUFx4f_ASAP7_75t_R A $scan_source Y $net
+    foreach name [lrange $gated $start [expr {$start + 15}]] {
+        connect_pin [$block findInst $name] SE $net
+    }
+}
 
 utl::report "eco1: [llength $new_cells] cells, [expr {$cone_count - [dict size $new_registers]}] gates in the new registers' cones, [expr {[llength $new_cells] - $cone_count}] on the answer, the clock gate and scan enable"
 
@@ -330,8 +339,6 @@ foreach register $eco_registers {
     }
 }
 set anchored {}
-dict set places ${prefix}scan_enable [inst_centre $scan_port_buffer]
-dict set anchored ${prefix}scan_enable 1
 foreach name [dict keys $new_registers] {
     set inst [$block findInst $name]
     set cone [list $inst]
@@ -618,7 +625,9 @@ foreach name [dict keys $new_registers] {
     if {[[$inst findITerm CLK] getNet] eq "NULL"} {
         connect_pin $inst CLK [[$neighbour findITerm CLK] getNet]
     }
-    connect_pin $inst SE $scan_enable
+    if {[[$inst findITerm SE] getNet] eq "NULL"} {
+        connect_pin $inst SE [[$neighbour findITerm SE] getNet]
+    }
 
     # nearest chain with room, among those that hold registers of the same gate
     set full {}
@@ -751,7 +760,10 @@ proc buffered_nets {net} {
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal] || [string match ${prefix}* [$net getName]]} {
+        # clock nets keep the parent that the ECO gave them: run clean-5 moved the counters' leaf buffers
+        # from their parent net to a leaf behind it, 45 ps later
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [string match ${prefix}* [$net getName]]
+            || [$net getSigType] ne "SIGNAL"} {
             continue
         }
         set candidates [buffered_nets $net]
