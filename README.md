@@ -55,7 +55,7 @@ figures of run `clean-3`.
 | Release | Commit | Configuration | Verdict |
 |---|---|---|---|
 | 1.0 | 14c738e | `signoff/isu.toml`, `design.json`, build `build/isu` | SIGNOFF PASS, release run on run clean-3's build (runs/clean-3.rst); rebuilt from a fresh clone in run clean-4 with the same figures and SIGNOFF PASS |
-| 1.1 | not yet released | `signoff/isu_eco1.toml`, `eco/isu_eco1.json`, build `build/eco1` | not signed off: the ECO's route in run clean-4 is being run again after its first pass stopped (runs/eco1.rst); bench, coverage and mutants of the patched design pass (`make eco1_test`) |
+| 1.1 | not yet released | `signoff/isu_eco1.toml`, `eco/isu_eco1.json`, build `build/eco1` | not signed off: in run clean-5 the ECO database of e5a96bf passed every sign-off check but `electrical` (0.52 ns of slew at the new counters' scan enable pins, limit 0.32 ns), and the stage with its fix (abb1a37) was running at this commit (runs/eco1.rst); bench, coverage and mutants of the patched design pass (`make eco1_test`) |
 
 Release 1.1 keeps release 1.0's RTL, testbench, constraints and stage
 scripts as they are. Its RTL and testbench changes are the patches in `eco/`,
@@ -85,12 +85,14 @@ Closed, each with its run record:
 
 Open:
 
-* Release 1.1 has not been through sign-off. Its bench, coverage and
-  mutants pass on the patched RTL (all 12 runs, 99.5% of lines and
-  branches, 29 of 30 and 19 of 20 mutants, `make eco1_test` at this commit's
-  ECO files). The ECO's first route in run `clean-4` stopped with nets that
-  the router reported unrouted, and about 810 router violations on clock nets
-  that the ECO held fixed; its second pass was running at this commit.
+* Release 1.1 is not signed off. Its bench, coverage and mutants pass on
+  the patched RTL (all 12 runs, 99.5% of lines and branches, 29 of 30 and 19
+  of 20 mutants, `make eco1_test` in run clean-5). The ECO's database of
+  e5a96bf in run `clean-5` failed sign-off only in `electrical`, on the slew
+  at the new counters' scan enable pins; its fix was running at this commit.
+  The ECO routes every net again (41,314 nets changed their route), since the
+  route of only the touched nets and their neighbours did not complete
+  (runs/eco1.rst).
 * Weaknesses of release 1.1's tests: the workload run has no back-pressure, so
   its stall counts are 0 and check only that the counters stay at zero (the
   stall and random runs make real stalls); across the ring the bench knows the
