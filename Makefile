@@ -255,7 +255,7 @@ ECO_RTL_INPUTS = $(wildcard rtl/*.sv) eco/rtl.patch
 ECO_TB_INPUTS = $(wildcard tb/*.sv) eco/tb.patch
 ECO_SYNTH_INPUTS = scripts/make_platform.py flow/config.mk scripts/report_synth.py $(ECO_RTL_INPUTS)
 ECO_STAGE_INPUTS = flow/open.tcl flow/eco1.tcl scripts/eco1_patch.py constraints/isu.sdc
-ECO_REPAIR_INPUTS = $(ECO_INPUTS)
+ECO_REPAIR_INPUTS = $(ECO_INPUTS) flow/eco1_hold.tcl
 ECO_FINAL_INPUTS = flow/open.tcl flow/finish.tcl scripts/clock_report.tcl scripts/check_stack.py constraints/isu.sdc
 ORFS_ECO = $(call orfs,$(ECO_BUILD),$(ECO_RTL_FILES))
 # the ECO's route is pinned to its own thread count, so that it repeats exactly
@@ -296,7 +296,8 @@ eco1_bench: $(SRAM_VIEWS) $(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched
 eco1_test: $(SRAM_VIEWS) $(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched
 	signoff run signoff/isu_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_test
 
-# the ECO on release 1.0's final database, then release 1.0's repair by swaps, final stage and GDS
+# the ECO on release 1.0's final database, then release 1.0's repair by swaps, the ECO's own hold swaps of
+# launching registers, final stage and GDS
 eco1: $(ECO_BUILD)/6_eco.odb
 
 $(ECO_BUILD)/6_route.odb: $(BUILD)/6_final.gds $(ECO_BUILD)/1_synth.odb $(ECO_STAMPS)/STAGE.sha
@@ -307,6 +308,9 @@ $(ECO_BUILD)/6_route.odb: $(BUILD)/6_final.gds $(ECO_BUILD)/1_synth.odb $(ECO_ST
 $(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/6_route.odb $(ECO_STAMPS)/REPAIR.sha
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(OPENROAD_PYTHON) scripts/apply_swaps.py --odb $(ECO_BUILD)/6_route.odb --swaps $(ECO_BUILD)/6_eco_swaps.txt \
+		--out $(ECO_BUILD)/6_eco.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco1_hold.tcl RUN_LOG_NAME_STEM=6_eco1_hold
+	$(OPENROAD_PYTHON) scripts/apply_swaps.py --odb $(ECO_BUILD)/6_eco.odb --swaps $(ECO_BUILD)/6_eco1_hold_swaps.txt \
 		--out $(ECO_BUILD)/6_eco.odb
 
 # clock arrival at the new registers against their leaves' start registers
