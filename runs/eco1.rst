@@ -18,20 +18,25 @@ register of release 1.0 kept its name. ``scripts/eco1_patch.py`` found the 66
 new registers and 238 gates in their cones, whose inputs are 14 registers of
 release 1.0 (the held packet, the request synchronizer, acknowledge, the reset
 register and the two pipe ports' output registers) and the two ``pipeN_ready``
-port buffers::
+port buffers. The stage's report in run ``clean-5`` (7d00350)::
 
-  eco1: 380 cells, 238 gates in the new registers' cones, 76 on the answer, the clock gate and scan enable
+  eco1: 107 endpoints under 10 ps of hold, 103 of them with over 80 ps of setup
+  eco1: 64 new counters on 4 leaves of their own, on clknet_1_1__leaf_u_config.counter_clk beside clkbuf_leaf_10_u_config.counter_clk
+  eco1: 389 cells, 238 gates in the new registers' cones, 85 on the answer, the clock gate and scan enable
+  eco1: 103 delay cells for hold
   eco1: u_config.event_pipe0_stall$_SDFF_PP0_ and 11 gates of its cone at input286
   eco1: u_config.event_pipe1_stall$_SDFF_PP0_ and 6 gates of its cone at input287
-  eco1: new cells legalized, largest move 15.3 um
-  eco1: 515 of 88274 fill and decap cells gave way
-  eco1: 737 fill and decap cells in the sites left free
+  eco1: new cells legalized, largest move 12.2 um
+  eco1: 614 of 88274 fill and decap cells gave way
+  eco1: 1052 fill and decap cells in the sites left free
 
-The 76 further cells are the read of 0x1A and 0x1B on the 33 answer registers
-(8 of decode, an OAI22 and an OR2 a data bit, an AND3 on the error bit), the
-two gates on the counter gate's enable, and the scan enable buffer. The
-estimate was about 330 cells, so the 380 are 15% over it and within the goal
-of twice the estimate.
+The 85 further cells are the read of 0x1A and 0x1B on the 33 answer registers
+(8 of decode, a buffer on each of the two selects, an OAI22 and an OR2 a data
+bit, an AND3 on the error bit), the two gates on the counter gate's enable,
+the four clock leaf buffers and the four scan enable buffers of the counters.
+The estimate was about 330 cells, so the 389 are 18% over it; with the 103
+delay cells for hold that the route of every net needs, 492 cells, within the
+goal of twice the estimate (660).
 
 What failed on the way
 ----------------------
@@ -142,3 +147,23 @@ stands:
   ``eco1_scan_enable_net``, only release 1.0's buffers are followed, and the
   counters get four leaf buffers of their own, copies of the leaf buffer
   nearest to the answer registers on its parent net, 16 counters each.
+* The database of e5a96bf passed every sign-off check but ``electrical``:
+  the one scan enable buffer, at the ``scan_en`` port, drove the 66 new SE
+  pins over a long wire, 0.52 ns of slew at the slow corner (limit 0.32 ns).
+  It also showed that the reselection of buffered nets had moved the four
+  new clock leaf buffers from their parent net to the leaf beside them, so
+  that the counters were clocked up to 45 ps (slow) after that leaf's
+  registers. Each group of 16 counters now gets a scan enable buffer of its
+  own, fed from a release 1.0 counter's scan enable net, the event registers
+  join their neighbours' scan enable nets, and clock nets are left out of the
+  reselection (abb1a37).
+* That database (abb1a37) came out of release 1.0's swap repair with one hold
+  miss, -0.16 ps at the fast corner on ``u_frontend.u_staging.u_pipe1_lo``
+  ``wdata_in[47]``. Its release 1.0 slack was 7.7 ps, with 67.8 ps of setup,
+  under the 80 ps that the delay cells ask for, and every data cell on its
+  path was already at the slowest threshold voltage. ``flow/eco1_hold.tcl``
+  now swaps the launching register of each endpoint under 2 ps of hold one
+  threshold voltage slower where its outputs keep 30 ps of setup, on the
+  routed database: ``high_q[175]`` of ``u_frontend.u_stager1.g_buffer[1]``
+  from LVT to RVT took that pin to +7.0 ps and the worst hold to +2.5 ps in
+  the flow's own timing (7d00350).
