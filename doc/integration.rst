@@ -599,7 +599,7 @@ Release 1.1
 Release 1.1 adds the pipe stall counters (Humanes-ISU specification,
 Release 1.1) as an ECO on release 1.0's final database, run ``clean-4``
 (run record Functional ECO 1). Its views are written by ``make views`` into
-``build/eco1/views`` with the same names and content as release 1.0's.
+``build/eco1/views`` with the same names as release 1.0's.
 
 * Ports, pin shapes, pin order, outline, keep-out, macros, grid and clock
   pins are those of release 1.0, and no cell of release 1.0 moved. Sign-off's
@@ -613,13 +613,68 @@ Release 1.1) as an ECO on release 1.0's final database, run ``clean-4``
 * Chains 0 and 1 hold 1,670 and 1,672 flops, chains 5 and 6 1,640 and 1,639,
   and the others as in release 1.0, so a full shift takes 1,672 cycles.
 
-@@RELEASE11@@
+The figures below are from run ``clean-5``, which built both releases from
+one fresh clone (Functional ECO 1 run record), and from ``make views`` on
+its build.
+
+* Clock arrivals that the port budgets count from (``isu_<corner>_arrival.tcl``),
+  early and late, release 1.0 against release 1.1:
+
+  ========  ======  =============  =============
+  Clock     Corner  Release 1.0    Release 1.1
+  ========  ======  =============  =============
+  clk       slow    320.7, 368.3   319.9, 367.0
+  clk       fast    198.0, 226.6   197.2, 225.6
+  ring_clk  slow    56.5, 68.0     56.7, 68.2
+  ring_clk  fast    34.7, 41.2     34.9, 41.3
+  ========  ======  =============  =============
+
+  Every arrival moved by under 1.4 ps, so the budgets of the constraints
+  stand.
+* The ECO routes every net of the block again, so every arc of the timing
+  model moved a little. The flat block's slack at its ports against the
+  budgets (``build/<release>/readback/flat_<corner>.txt``) changed by more
+  than 8 ps at these groups, all still positive:
+
+  ======  ======  =====  ======  ==================
+  Group   Port    Check  Corner  Release 1.0 to 1.1
+  ======  ======  =====  ======  ==================
+  pipe1   input   hold   fast    30.0 to 9.6 ps
+  pipe1   input   hold   slow    73.0 to 20.9 ps
+  l2      input   setup  slow    64.0 to 39.3 ps
+  launch  input   setup  slow    66.7 to 48.7 ps
+  launch  input   setup  fast    257.2 to 245.9 ps
+  launch  input   hold   slow    32.8 to 20.6 ps
+  retire  input   hold   slow    50.6 to 42.1 ps
+  pipe0   input   hold   slow    72.8 to 64.7 ps
+  scan    input   hold   fast    7.8 to 17.9 ps
+  branch  output  setup  slow    39.5 to 63.3 ps
+  ======  ======  =====  ======  ==================
+
+  The pipe 1 input hold fell most because ``pipe1_ready`` now also feeds the
+  stall event register, through six gates beside its port buffer; pipe 0's
+  event cone has eleven. A chip that met hold at ``pipe1_ready`` against
+  release 1.0's model with less than 21 ps to spare at the fast corner must
+  time it again with release 1.1's.
+* Release 1.1's models read back within +9.2 and -4.2 ps (slow) and +1.9 and
+  -3.7 ps (fast) of the flat block, within the bounds of +10 and -20 ps;
+  release 1.0's read back within +5.7 and -7.5 ps and +3.8 and -3.9 ps in the
+  same run.
+* Power on the workload run, mode ``func``, typical corner: 42.28 mW for both
+  releases (42.28 mW and 42.28 mW, leakage 0.104 and 0.105 mW), since the
+  counters run only behind the counter clock gate and the workload run makes
+  no stalls. Static IR drop: 1.49% on VDD and 1.40% on VSS, against 1.48% and
+  1.37%.
+* The abstract LEF of release 1.1 is byte for byte release 1.0's (``cmp`` of
+  the two ``isu.lef`` in run ``clean-5``), and sign-off's frozen check found
+  no change of ports, pins, pin order or outline.
 
 Not run
 -------
 
-* Hold at sign-off has 1.5 ps of margin at the fast corner, on a write-data
-  pin of the pipe 1 staging macros.
+* Hold at sign-off has 1.5 ps of margin at the fast corner in release 1.0
+  and 2.5 ps in release 1.1, each on a write-data pin of the pipe 1 staging
+  macros.
 * The views were read back under the small top level only, with the budgets
   of the constraints. No chip netlist, chip tree or chip SPEF was used, and
   flat timing of a chip with the block's netlist and SPEF was not run.

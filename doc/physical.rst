@@ -492,8 +492,10 @@ placement       each new cell at the mean of its pins, the stall event
 scan and clock  the 64 counters on four leaf buffers of their own, copies
                 of a leaf buffer of the counter gate's tree on its parent
                 net; the two event flops on the leaf of their nearest
-                neighbour on the free clock; ``scan_en`` through a buffer of
-                their own; each chain's new flops in one run inside the
+                neighbour on the free clock; the counters' scan enable
+                through four buffers of their own fed from a release 1.0
+                counter's scan enable net, the event flops on their
+                neighbour's; each chain's new flops in one run inside the
                 stretch of their clock gate
 hold            a delay cell in front of each endpoint with under 10 ps of
                 hold in release 1.0's extracted timing and over 80 ps of
@@ -505,7 +507,9 @@ route           every signal and clock net routed again from a new global
                 at a pin that kept wires blocked (Functional ECO 1 run
                 record)
 repair          release 1.0's ECO stage: setup, hold and slew repair by
-                threshold-voltage swaps on the routed database
+                threshold-voltage swaps on the routed database; then
+                ``flow/eco1_hold.tcl``: the launching register of each
+                endpoint under 2 ps of hold one threshold voltage slower
 final           the final stage and GDS of release 1.0, on this database
 ==============  ============================================================
 

@@ -38,6 +38,100 @@ The estimate was about 330 cells, so the 389 are 18% over it; with the 103
 delay cells for hold that the route of every net needs, 492 cells, within the
 goal of twice the estimate (660).
 
+Cost
+----
+
+Run ``clean-5``: a fresh clone with an empty build folder, release 1.0 rebuilt
+at c2988ad and the ECO's stages at 7d00350, on a machine of 15 cores. Sign-off
+of both configurations gave SIGNOFF PASS (``make signoff``), and
+``runs/signoff.csv`` holds sign-off's figures of both.
+
+==============================  ==============  ==============
+Figure                          Release 1.0     Release 1.1
+==============================  ==============  ==============
+Cells added, removed            ―               492, 0
+Cells resized (Vt swaps)        ―               52
+Start cells moved               ―               0
+Nets whose route changed        ―               41,435
+Placed cells                    63,728          64,220
+Cell area                       9,287.5 um2     9,349.1 um2
+Utilization of the core         56.0%           56.2%
+Wire length                     474,653 um      480,582 um
+Power, workload, typical        42.28 mW        42.28 mW
+Static IR drop, VDD             1.48%           1.49%
+Register skew, slow and fast    67.8, 44.8 ps   70.3, 49.5 ps
+Hold buffers of the route       3,262           3,262, and 103 delay cells
+Sign-off DRC count              0               0
+==============================  ==============  ==============
+
+Utilization is the cell area with the macros over the core area (sign-off's
+figure). The register skew is the spread of clock arrival over all registers
+of ``clk`` (final stage's clock report). Skew at the new flops
+(``build/eco1/reports/eco1_clock.rpt``): the 64 counters arrive within 6.5 ps
+(slow) and 6.4 ps (fast) of the mean of the registers on the leaves beside
+their own four leaves, and the two event registers within 0.8 ps of the
+registers on their leaves.
+
+Setup and hold before and after, sign-off's worst slack per mode, corner and
+check (``scripts/compare_slack.py`` on the two sign-off reports)::
+
+  =====  ======  ============  ===========  ==========  ===========
+  Mode   Corner  Check         Before (ps)  After (ps)  Change (ps)
+  =====  ======  ============  ===========  ==========  ===========
+  func   FF      setup         +243.7       +237.2      -6.5
+  func   FF      hold          +1.5         +2.5        +1.0
+  func   FF      output_setup  +235.4       +230.1      -5.4
+  func   FF      output_hold   +36.3        +37.1       +0.8
+  func   SS      setup         +7.2         +12.6       +5.4
+  func   SS      hold          +22.6        +20.5       -2.1
+  func   SS      output_setup  +31.5        +36.4       +4.9
+  func   SS      output_hold   +80.9        +88.2       +7.3
+  func   TT      setup         +187.2       +174.5      -12.7
+  func   TT      hold          +14.4        +14.2       -0.2
+  func   TT      output_setup  +160.2       +161.2      +1.0
+  func   TT      output_hold   +52.1        +55.3       +3.2
+  shift  FF      setup         +469.2       +469.2      +0.0
+  shift  FF      hold          +1.5         +2.5        +1.0
+  shift  FF      output_setup  +4761.7      +4767.0     +5.3
+  shift  FF      output_hold   +36.3        +37.1       +0.8
+  shift  SS      setup         +401.1       +347.7      -53.4
+  shift  SS      hold          +22.6        +20.5       -2.1
+  shift  SS      output_setup  +4608.8      +4611.3     +2.5
+  shift  SS      output_hold   +80.9        +88.2       +7.3
+  shift  TT      setup         +459.2       +459.3      +0.2
+  shift  TT      hold          +14.4        +14.2       -0.2
+  shift  TT      output_setup  +4711.2      +4715.3     +4.1
+  shift  TT      output_hold   +52.1        +55.3       +3.2
+  =====  ======  ============  ===========  ==========  ===========
+
+After the ECO the worst setup is +12.6 ps (func, slow), on a staging
+write-data pin, and the worst hold +2.5 ps (func, fast), on another. The
+largest loss is setup in mode ``shift`` at the slow corner, 401.1 to 347.7 ps,
+which has 3.4 ns of room in that mode.
+
+Run time of each step, at 12 threads for the route and 8 for the others:
+
+=======================================  ========
+Step                                     Minutes
+=======================================  ========
+synthesis of the patched RTL             2.6
+netlist patch and hold analysis          1.1
+placement, fill, clock, scan             1.0
+global route of the whole design         0.3
+detailed route, every net                28.9
+release 1.0's swap repair (``eco.tcl``)  2.3
+hold swaps (``eco1_hold.tcl``)           1.5
+final stage and GDS                      1.9
+clock report at the new flops            1.5
+sign-off with the own checks             16
+=======================================  ========
+
+Release run. ``signoff run signoff/isu_eco1.toml --release`` on the same
+build, at 914b969 (this record's sign-off figures committed to
+``runs/signoff.csv``), gave SIGNOFF PASS: 30 checks passed, the record among
+them with its 30 figures compared, and antenna, rebuilt, levels and faults
+not applicable.
+
 What failed on the way
 ----------------------
 

@@ -18,6 +18,7 @@ clean-1   9b48df5  GDS, whole sign-off       +6.6 (extracted)     0         -4.3
 clean-2   9c6e76f  GDS, whole sign-off       -17.4 (extracted)    -56.7     -12.8 (slow)     0         0                  9,282
 clean-3   38ba395  GDS, whole sign-off       +7.2 (extracted)     0         +1.5 (fast)      0         0                  9,288
 eco1-dev  424d148  ECO route, not converged  ―                    ―         ―                ―         1,188 (router)     ―
+clean-5   7d00350  ECO to GDS, sign-off      +12.6 (extracted)    0         +2.5 (fast)      0         0                  9,349
 ========  =======  ========================  ===================  ========  ===============  ========  =================  ===============
 
 Records: ``sizing.rst`` (warps against cell count), ``place-1.rst`` (first
@@ -29,6 +30,9 @@ and hold buffers, and the first rebuild from a clean checkout), ``clean-2.rst`` 
 rebuild, with the fixes of the first), ``clean-3.rst`` (the third rebuild,
 which passed every sign-off check, and the release run),
 ``eco1.rst`` (release 1.1 as an ECO on release 1.0's database: the trials of
-run ``eco1-dev`` on run ``clean-3``'s database and run ``clean-4``, a fresh
-clone that rebuilt release 1.0 and made the ECO),
+run ``eco1-dev`` on run ``clean-3``'s database, run ``clean-4``, a fresh
+clone that rebuilt release 1.0 and stopped in the ECO's route, and run
+``clean-5``, a fresh clone that rebuilt release 1.0 and made the ECO to
+SIGNOFF PASS; row ``clean-5`` gives release 1.1's figures, and release 1.0's
+in that run equal row ``clean-3``),
 ``signoff.csv`` (sign-off's own record of its runs).

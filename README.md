@@ -11,56 +11,69 @@ back-pressure on the register ring, made as an ECO on release 1.0's layout.
 
 ![Final layout of run clean-3, cells coloured by unit, the keep-out in red](runs/final.png)
 
-The block is signed off. Run `clean-3`, a rebuild from a clean checkout
+Release 1.0 is signed off. Run `clean-3`, a rebuild from a clean checkout
 (stages to routing at 970ff62, the ECO and later at 38ba395), passed every
 check of sign-off, and the release run on its build at 14c738e gave SIGNOFF
-PASS (`runs/clean-3.rst`). Release 1.0 is commit 14c738e (Releases
-below). The two rebuilds before it missed hold on staging write
-data (`clean-1`), and setup, hold at a scan input, slew and a gate-level start
-(`clean-2`); their records give the causes and the fixes. Sign-off's DRC ran
-on 68 of the die's 340 windows and does not judge the 16 rules that stock
-blocks also break, and its LVS traced the metal to the cell pins with the
-SRAMs as their LEF pins, since ASAP7 has no LVS deck. Timing at the SRAMs,
-power and IR drop rest on typical-only SRAM views and the specification's
-SRAM power estimates, so they are estimates. The table gives the targets of
-the specification against the measured figures, with the commit and run behind
-each. The run records are in `runs/`, and `runs/signoff.csv` holds sign-off's
-figures of run `clean-3`.
+PASS (`runs/clean-3.rst`). The two rebuilds before it missed hold on staging
+write data (`clean-1`), and setup, hold at a scan input, slew and a gate-level
+start (`clean-2`); their records give the causes and the fixes. Release 1.1
+is signed off too: in run `clean-5`, a fresh clone with an empty build
+folder, `make signoff` rebuilt release 1.0 (SIGNOFF PASS, figures equal to
+run `clean-3`'s) and made the ECO on it (SIGNOFF PASS), and the release run of
+`signoff/isu_eco1.toml` on that build is given under Releases
+(`runs/eco1.rst`). Sign-off's DRC ran on 68 of the die's 340 windows and does
+not judge the 16 rules that stock blocks also break, and its LVS traced the
+metal to the cell pins with the SRAMs as their LEF pins, since ASAP7 has no
+LVS deck. Timing at the SRAMs, power and IR drop rest on typical-only SRAM
+views and the specification's SRAM power estimates, so they are estimates.
+The table gives the targets of the specification against the measured
+figures of each release, with the commit and run behind them: release 1.0 at
+38ba395 in run clean-3 (equal in runs clean-4 and clean-5), release 1.1 at
+7d00350 in run clean-5. The run records are in `runs/`, and
+`runs/signoff.csv` holds sign-off's figures of runs `clean-3` (`isu`) and
+`clean-5` (`isu_eco1`).
 
-| Target | Limit | Measured | Commit, run |
-|---|---|---|---|
-| Throughput, benchmark mix | at least 1600 tuples per 1000 cycles | 1749 | 38ba395, run clean-3, runs/signoff.csv |
-| Wakeup to first tuple | at most 6 cycles | 5 (four returns at one edge included) | 38ba395, run clean-3, runs/signoff.csv |
-| Loaded wakeup, clauses ahead of a woken warp | the specification's bound, 70 | 26 | 38ba395, run clean-3, runs/signoff.csv |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 16 of 16; 99.5% and 99.5%; 29 of 30 and 19 of 20 | fdc879a, `make test` (runs/clean-1.rst); bench and mutants passed again in run clean-3 |
-| Setup and hold, sign-off, both modes, every corner | 0 ps | setup +7.2 ps, hold +1.5 ps | 38ba395, run clean-3, runs/signoff.csv |
-| Gate-level simulation, synthesized and final netlist | every run passes from four starts | 24 of 24 | 38ba395, run clean-3 |
-| Outline | 1.2 : 1, fixed at RTL freeze | 192.08 x 160.11 um | 38ba395, run clean-3 |
-| Utilization | 50% at floorplan | 56.0% final, on a core sized for 50% | 38ba395, run clean-3 |
-| SLVT share of instances | at most 25% | 7.8% of 63,728 | 38ba395, run clean-3 |
-| Logic cells | 100,000 ceiling (planned 50,000) | 54,085 at synthesis, 54,479 final | 38ba395, run clean-3 |
-| Register skew, slow and fast | none set; traced in runs/clean-1.rst | 67.8 ps and 44.8 ps (123.8 and 81.8 in run `isu`) | 38ba395, run clean-3 |
-| Hold buffers | none set | 3,262 (8,751 in run `isu`) | 38ba395, run clean-3 |
-| Scan shift, eight chains | every chain returns the pattern | 8 of 8 on the final netlist | 38ba395, run clean-3 |
-| Four-state reset check | no control output unknown after reset | 7 of 7 groups | 38ba395, run clean-3 |
-| Static IR drop per rail | at most 3% | 1.48% (VDD), 1.37% (VSS), at 42.3 mW (estimate) | 38ba395, run clean-3, runs/signoff.csv |
-| M7 and M6 straps | at most 30% and 20% of tracks | 14.2% and 14.4% | 38ba395, run clean-3 |
-| Keep-out, 20 um north-east | no cells, no M1..M4 | no cell, pin or M1..M4 shape | 38ba395, run clean-3 |
-| Stack | no shape above M7 | none above M7 | 38ba395, run clean-3 |
-| DRC and LVS | as a stock block | pass (DRC on 68 of 340 windows; LVS traced to cell pins) | 38ba395, run clean-3 |
-| Views read back | model within +10 and -20 ps of the flat block | +5.7 and -7.5 ps (slow), +3.8 and -3.9 ps (fast) | 38ba395, run clean-3, `make views` |
+| Target | Limit | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Throughput, benchmark mix | at least 1600 tuples per 1000 cycles | 1749 | 1749 | runs/signoff.csv |
+| Wakeup to first tuple | at most 6 cycles | 5 (four returns at one edge included) | 5 | runs/signoff.csv |
+| Loaded wakeup, clauses ahead of a woken warp | the specification's bound, 70 | 26 | 26 | runs/signoff.csv |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 16 of 16; 99.5% and 99.5%; 29 of 30 and 19 of 20 | 16 of 16, the stall counters' run among them; 99.5% and 99.5%; 29 of 30 and 19 of 20 | sign-off of each run; release 1.0 also `make test` at fdc879a (runs/clean-1.rst) |
+| Setup and hold, sign-off, both modes, every corner | 0 ps | setup +7.2 ps, hold +1.5 ps | setup +12.6 ps, hold +2.5 ps | runs/signoff.csv; per corner in runs/eco1.rst |
+| Gate-level simulation, synthesized and final netlist | every run passes from four starts | 24 of 24 | 24 of 24 | sign-off |
+| Outline | 1.2 : 1, fixed at RTL freeze | 192.08 x 160.11 um | 192.08 x 160.11 um (frozen) | sign-off |
+| Utilization | 50% at floorplan | 56.0% final, on a core sized for 50% | 56.2% | sign-off |
+| SLVT share of instances | at most 25% | 7.8% of 63,728 | 7.9% of 64,220 | `make signoff`, own checks |
+| Logic cells | 100,000 ceiling (planned 50,000) | 54,085 at synthesis, 54,479 final | 54,442 at synthesis, 54,820 final | own checks |
+| Register skew, slow and fast | none set; traced in runs/clean-1.rst | 67.8 ps and 44.8 ps (123.8 and 81.8 in run `isu`) | 70.3 ps and 49.5 ps; new flops within 6.5 ps of their neighbours | final clock report; `build/eco1/reports/eco1_clock.rpt` |
+| Hold buffers | none set | 3,262 (8,751 in run `isu`) | 3,262 and 103 delay cells of the ECO | final clock report |
+| Scan shift, eight chains | every chain returns the pattern | 8 of 8 on the final netlist | 8 of 8 on the final netlist | own checks |
+| Four-state reset check | no control output unknown after reset | 7 of 7 groups | 7 of 7 groups, patched RTL | own checks |
+| Static IR drop per rail | at most 3% | 1.48% (VDD), 1.37% (VSS), at 42.3 mW (estimate) | 1.49% (VDD), 1.40% (VSS), at 42.3 mW (estimate) | sign-off, runs/signoff.csv |
+| M7 and M6 straps | at most 30% and 20% of tracks | 14.2% and 14.4% | 14.2% and 14.4% | own checks |
+| Keep-out, 20 um north-east | no cells, no M1..M4 | no cell, pin or M1..M4 shape | no cell, pin or M1..M4 shape | own checks |
+| Stack | no shape above M7 | none above M7 | none above M7 | own checks |
+| DRC and LVS | as a stock block | pass (DRC on 68 of 340 windows; LVS traced to cell pins) | pass, as for release 1.0 | sign-off |
+| Views read back | model within +10 and -20 ps of the flat block | +5.7 and -7.5 ps (slow), +3.8 and -3.9 ps (fast) | +9.2 and -4.2 ps (slow), +1.9 and -3.7 ps (fast) | `make views` in run clean-5 |
+| ECO: start cells moved, cells added, nets rerouted | 0; at most 660 (twice the estimate); recorded | ― | 0; 492; 41,435 | sign-off's frozen check, goals |
 
 ## Releases
 
 | Release | Commit | Configuration | Verdict |
 |---|---|---|---|
-| 1.0 | 14c738e | `signoff/isu.toml`, `design.json`, build `build/isu` | SIGNOFF PASS, release run on run clean-3's build (runs/clean-3.rst); rebuilt from a fresh clone in run clean-4 with the same figures and SIGNOFF PASS |
-| 1.1 | not yet released | `signoff/isu_eco1.toml`, `eco/isu_eco1.json`, build `build/eco1` | not signed off: in run clean-5 the ECO database of e5a96bf passed every sign-off check but `electrical` (0.52 ns of slew at the new counters' scan enable pins, limit 0.32 ns), and the stage with its fix (abb1a37) was running at this commit (runs/eco1.rst); bench, coverage and mutants of the patched design pass (`make eco1_test`) |
+| 1.0 | 14c738e | `signoff/isu.toml`, `design.json`, build `build/isu` | SIGNOFF PASS, release run on run clean-3's build (runs/clean-3.rst); rebuilt from fresh clones in runs clean-4 and clean-5 with the same figures and SIGNOFF PASS |
+| 1.1 | 914b969 (stages at 7d00350) | `signoff/isu_eco1.toml`, `eco/isu_eco1.json`, build `build/eco1` | SIGNOFF PASS: in run clean-5 (a fresh clone with an empty build folder) `make signoff` passed for releases 1.0 and 1.1 with every own check, and `signoff run signoff/isu_eco1.toml --release` on that build at 914b969 gave SIGNOFF PASS, 30 checks passed with the record compared (runs/eco1.rst) |
 
 Release 1.1 keeps release 1.0's RTL, testbench, constraints and stage
 scripts as they are. Its RTL and testbench changes are the patches in `eco/`,
 which `make` applies to copies in `build/eco1/src`, and its layout is made by
-`flow/eco1.tcl` on release 1.0's final database (runs/eco1.rst).
+`flow/eco1.tcl` on release 1.0's final database, then release 1.0's swap
+repair and `flow/eco1_hold.tcl` (runs/eco1.rst). The ECO keeps every cell,
+pin and port of release 1.0 where it stands, but its route is not
+incremental: it routes every net again, and 41,435 nets changed their route.
+The route of only the touched nets and the nets within 3 um of them stopped
+at a pin whose access points kept wires blocked (DRT-1231), and a second try
+in the same session would have met the same state (runs/eco1.rst).
 
 ## Closed and open
 
@@ -82,17 +95,27 @@ Closed, each with its run record:
   buffers.
 * Hand-off views built from the final database of run `clean-3` and read back
   under a top level, within +5.7 and -7.5 ps of the flat block.
+* Release 1.1, the pipe stall counters at 0x1A and 0x1B, as an ECO on
+  release 1.0's final database: in run `clean-5`, a fresh clone with an
+  empty build folder, `make signoff` gave SIGNOFF PASS for both releases
+  with every own check passing, and the release run is under Releases. 492
+  cells added (limit 660), none of release 1.0 moved, setup +12.6 ps and
+  hold +2.5 ps (runs/eco1.rst). Its views read back within +9.2 and -4.2 ps
+  of the flat block, and the integration notes give what changed at the
+  ports, in the timing model and in power.
 
 Open:
 
-* Release 1.1 is not signed off. Its bench, coverage and mutants pass on
-  the patched RTL (all 12 runs, 99.5% of lines and branches, 29 of 30 and 19
-  of 20 mutants, `make eco1_test` in run clean-5). The ECO's database of
-  e5a96bf in run `clean-5` failed sign-off only in `electrical`, on the slew
-  at the new counters' scan enable pins; its fix was running at this commit.
-  The ECO routes every net again (41,314 nets changed their route), since the
-  route of only the touched nets and their neighbours did not complete
-  (runs/eco1.rst).
+* Release 1.1's route is not incremental: the ECO routes every net of the
+  block again (41,435 nets changed their route), so a chip that has
+  integrated release 1.0 takes a new SPEF and timing model for the whole
+  block, not only near the counters. The incremental route
+  (`ECO1_ROUTE=incremental` in `flow/eco1.tcl`) stays in the stage as it
+  stopped.
+* Release 1.1 needs 103 delay cells for hold on staging write-data and other
+  endpoints that had under 10 ps in release 1.0, and one launching register
+  swapped to a slower threshold voltage, because the new route moved hold by
+  up to 8 ps.
 * Weaknesses of release 1.1's tests: the workload run has no back-pressure, so
   its stall counts are 0 and check only that the counters stay at zero (the
   stall and random runs make real stalls); across the ring the bench knows the
@@ -105,9 +128,8 @@ Open:
   alone; the flow's STA leaves registers behind clock gates untimed in mode
   `shift`, where only sign-off times them; the RTL bench runs from a start of
   zeros only, so power-on behaviour is exercised by the gate-level runs alone.
-* Hold at sign-off has 1.5 ps of margin, on a staging write-data pin whose
-  path has no cell left to slow, and the ECO session has no way to add delay
-  cells short of a new detailed route of the whole design.
+* Hold at sign-off has 1.5 ps of margin in release 1.0 and 2.5 ps in
+  release 1.1, each on a staging write-data pin of pipe 1.
 
 What the figures rest on: DRC on 68 of the die's 340 windows, LVS traced to
 the cell pins with the SRAMs as their LEF pins, typical-only SRAM timing views
@@ -136,7 +158,7 @@ sign-off and is not part of this repository. The ASAP7 kit is read from
 | `make cts`, `make route` | the clock tree and routing stages, with repair at global route |
 | `make eco` | setup, hold and slew repair by threshold-voltage swaps of one size, clock buffers included, made on the routed database from its extracted parasitics |
 | `make final` | the final database, netlist and SPEF, the GDS and its stack check |
-| `make eco1`, `make eco1_final` | release 1.1: synthesis of the patched RTL, the ECO on release 1.0's final database, release 1.0's swap repair on it, then its final database and GDS in `build/eco1` |
+| `make eco1`, `make eco1_final` | release 1.1: synthesis of the patched RTL, the ECO on release 1.0's final database (new cells, delay cells for hold, clock and scan, route of every net), release 1.0's swap repair and the ECO's hold swaps on it, then its final database and GDS in `build/eco1` |
 | `make views` | the hand-off views in `build/isu/views` and, for release 1.1, `build/eco1/views`: abstract LEF with the keep-out open on M1..M4, late and early Liberty timing models for the slow and the fast corner, the clock arrivals the port budgets count from, netlist, SPEF, SDC of each mode, GDS and the stack script; the abstract is checked against the routed database, and the models are read back under a top level (`tests/cases/isu_top.v`) and compared with the flat block's own timing |
 | `make endpoints` | the ten worst setup (slow) and hold (fast) endpoints of the final design in modes `func` and `shift`, and the hold buffers by the class of pin they delay |
 | `make signoff` | for release 1.0 and then release 1.1, the whole sign-off of the final design, then the project's own checks on it: outline, utilization, keep-out, pins, macros, layers, Vt mix and chains, M6 and M7 track share, stack, cell count, scan shift through every chain of the final netlist, and the four-state reset check of its RTL; it fails if either release fails |
