@@ -128,6 +128,8 @@ module isu #(
   logic [1:0] count_stray_branches;
   logic       count_launch;
   logic       count_retire;
+  logic       count_pipe0_stall;
+  logic       count_pipe1_stall;
 
   // register access from the ring
   logic        reg_valid;
@@ -350,8 +352,14 @@ module isu #(
     .count_stray_returns  (count_stray_returns),
     .count_stray_branches (count_stray_branches),
     .count_launch         (count_launch),
-    .count_retire         (count_retire)
+    .count_retire         (count_retire),
+    .count_pipe0_stall    (count_pipe0_stall),
+    .count_pipe1_stall    (count_pipe1_stall)
   );
+
+  // pipe back-pressure
+  assign count_pipe0_stall = pipe0_valid & ~pipe0_ready;
+  assign count_pipe1_stall = pipe1_valid & ~pipe1_ready;
 
   isu_ring_node u_ring_node (
     .ring_clk       (ring_clk),
