@@ -4,16 +4,11 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 DESIGN_JSON ?= design.json
 RUN ?= isu
 
 BUILD = build/$(RUN)
-# release 1.1, the functional ECO on release 1.0's final database (section "functional ECO 1" below); set
-# here, since the sign-off and views targets name its files
-ECO_RUN = eco1
-ECO_BUILD = build/$(ECO_RUN)
-ECO_SOURCE = $(ECO_BUILD)/src
 OPENROAD_PYTHON = openroad -no_splash -no_init -python
 PLATFORM_DIR = build/platform/asap7_m7
 
@@ -51,11 +46,11 @@ PLATFORM_INPUTS = scripts/make_platform.py
 SYNTH_INPUTS = scripts/make_platform.py flow/config.mk $(DESIGN_JSON) $(RTL_FILES) scripts/report_synth.py
 FLOORPLAN_INPUTS = constraints/isu.sdc flow/open.tcl flow/pins.tcl flow/floorplan.tcl $(wildcard flow/flop_swap.tcl)
 PDN_INPUTS = flow/open.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/open.tcl flow/place.tcl $(wildcard flow/scan.tcl)
+PLACE_INPUTS = flow/open.tcl flow/place.tcl flow/spares.tcl
 REPORT_INPUTS = flow/report_place.tcl scripts/check_floorplan.py flow/config.mk
-CTS_INPUTS = flow/open.tcl flow/cts.tcl flow/clock_balance.tcl scripts/clock_report.tcl scripts/hold_buffers.tcl scripts/clock_trace.tcl constraints/isu.sdc
+CTS_INPUTS = flow/open.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan.tcl scripts/scan_links.tcl scripts/clock_report.tcl scripts/hold_buffers.tcl scripts/clock_trace.tcl constraints/isu.sdc
 ROUTE_INPUTS = flow/open.tcl flow/route.tcl constraints/isu.sdc
-ECO_INPUTS = flow/open.tcl flow/eco.tcl scripts/apply_swaps.py constraints/isu.sdc
+ECO_INPUTS = flow/open.tcl flow/eco.tcl flow/hold_swap.tcl scripts/apply_swaps.py constraints/isu.sdc
 FINAL_INPUTS = flow/open.tcl flow/finish.tcl scripts/clock_report.tcl scripts/check_stack.py constraints/isu.sdc
 STAGES = PLATFORM SYNTH FLOORPLAN PDN PLACE REPORT CTS ROUTE ECO FINAL
 $(foreach stage,$(STAGES),$(shell $(PYTHON) scripts/stamp.py $(STAMPS)/$(stage).sha $($(stage)_INPUTS)))
@@ -93,7 +88,7 @@ $(BUILD)/reports/4_place.rpt: $(BUILD)/4_place.odb $(STAMPS)/REPORT.sha
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(BUILD)/4_place.odb
 
 check: $(BUILD)/4_place.odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(BUILD)/4_place.odb --scan
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(BUILD)/4_place.odb
 
 cts: $(BUILD)/5_cts.odb
 
@@ -105,12 +100,16 @@ route: $(BUILD)/6_route.odb
 $(BUILD)/6_route.odb: $(BUILD)/5_cts.odb $(STAMPS)/ROUTE.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=6_route
 
-# repair on extracted parasitics, rerouting only the nets that it touches
+# repair on extracted parasitics by threshold-voltage swaps, then slower launching registers where hold is
+# still short
 eco: $(BUILD)/6_eco.odb
 
 $(BUILD)/6_eco.odb: $(BUILD)/6_route.odb $(STAMPS)/ECO.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(OPENROAD_PYTHON) scripts/apply_swaps.py --odb $(BUILD)/6_route.odb --swaps $(BUILD)/6_eco_swaps.txt \
+		--out $(BUILD)/6_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_swap.tcl RUN_LOG_NAME_STEM=6_hold_swap
+	$(OPENROAD_PYTHON) scripts/apply_swaps.py --odb $(BUILD)/6_eco.odb --swaps $(BUILD)/6_hold_swaps.txt \
 		--out $(BUILD)/6_eco.odb
 
 PYTHON_EXE ?= python3
@@ -129,7 +128,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_eco.odb $(STAMPS)/FINAL.sha
 VIEWS_INPUTS = flow/open.tcl flow/views.tcl scripts/check_lef.py scripts/readback.tcl scripts/readback_compare.py \
 	tests/cases/isu_top.v tests/cases/isu_top.sdc constraints/isu.sdc
 
-views: $(BUILD)/views/isu.lef $(ECO_BUILD)/views/isu.lef
+views: $(BUILD)/views/isu.lef
 
 # recipe of the views: build folder, flow make
 define views_recipe
@@ -159,13 +158,11 @@ endef
 $(BUILD)/views/isu.lef: $(BUILD)/6_final.gds $(VIEWS_INPUTS)
 	$(call views_recipe,$(BUILD),$(ORFS))
 
-$(ECO_BUILD)/views/isu.lef: $(ECO_BUILD)/6_final.gds $(VIEWS_INPUTS)
-	$(call views_recipe,$(ECO_BUILD),$(ORFS_ECO))
 
-# scan shift through every chain of the placed netlist
-scan: $(BUILD)/4_place.odb
-	DATABASE=$(BUILD)/4_place.odb NETLIST=$(BUILD)/4_place.v openroad -no_splash -exit flow/write_netlist.tcl
-	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/4_place.v --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift
+# scan shift through every chain of the netlist with its clock tree, where the chains are stitched
+scan: $(BUILD)/5_cts.odb
+	DATABASE=$(BUILD)/5_cts.odb NETLIST=$(BUILD)/5_cts.v openroad -no_splash -exit flow/write_netlist.tcl
+	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/5_cts.v --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift
 
 # SRAM timing views for sign-off, without the generator's placeholder power
 SRAM_VIEWS = $(foreach sram,fakeram_256x128 fakeram7_64x28 fakeregfile_128x64,build/views/sram/$(sram).lib)
@@ -178,15 +175,19 @@ endpoints: $(ENDPOINT_REPORTS)
 $(BUILD)/reports/7_endpoints_%.rpt: $(BUILD)/6_final.gds flow/open.tcl flow/endpoints.tcl scripts/hold_buffers.tcl constraints/isu.sdc
 	SIGNOFF_MODE=$* $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/endpoints.tcl RUN_LOG_NAME_STEM=7_endpoints_$*
 
-# whole sign-off of release 1.0 and of the ECO, each recorded in runs/signoff.csv, beside the project's own
+# whole sign-off, recorded in runs/signoff.csv, beside the project's own
 # checks on each final design; every step runs, any failure fails the target, and a pass is kept as a mark
 # that only new inputs clear
 SIGNOFF_INPUTS = $(SRAM_VIEWS) constraints/isu.sdc signoff/isu.limits.toml $(wildcard sim/*.sv) scripts/check_floorplan.py \
-	scripts/track_share.tcl scripts/check_stack.py scripts/report_synth.py scripts/scan_shift.py scripts/reset_check.py
+	scripts/track_share.tcl scripts/check_stack.py scripts/report_synth.py scripts/scan_shift.py scripts/reset_check.py \
+	scripts/run_check.py scripts/check_scan_order.py scripts/check_hold_cells.py scripts/check_spares.py \
+	scripts/compare_abstract.py tests/cases/release_1_1_abstract.json
 
-signoff: build/signoff/$(RUN).pass build/signoff/$(ECO_RUN).pass
+signoff: build/signoff/$(RUN).pass
 
-# own checks of a final design: build folder, RTL folder
+# own checks of a final design: build folder, RTL folder; a release target that is not met yet fails unless
+# signoff/own_pending lists it with its figure and cause
+own_check = $(PYTHON) scripts/run_check.py --pending signoff/own_pending --name
 own_checks = \
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(1)/6_final.odb --scan || status=1; \
 	DATABASE=$(1)/6_final.odb M6_TRACK_SHARE_MAX=$(call config_value,M6_TRACK_SHARE_MAX) M7_TRACK_SHARE_MAX=$(call config_value,M7_TRACK_SHARE_MAX) \
@@ -196,9 +197,18 @@ own_checks = \
 	$(PYTHON) scripts/scan_shift.py --netlist $(1)/6_final.v --chains $(1)/scan_chains.txt \
 		--work $(1)/scan_shift_final || status=1; \
 	$(PYTHON) scripts/reset_check.py --rtl $(2) --work $(1)/reset_check || status=1; \
+	$(own_check) check_scan_order -- $(OPENROAD_PYTHON) scripts/check_scan_order.py --odb $(1)/6_final.odb \
+		--chains $(1)/scan_chains.txt --config flow/config.mk --hop-limit $(call config_value,SCAN_HOP_RATIO_MAX) || status=1; \
+	$(own_check) check_hold_cells -- $(OPENROAD_PYTHON) scripts/check_hold_cells.py --odb $(1)/6_final.odb \
+		--scan-limit $(call config_value,SCAN_HOLD_CELLS_MAX) --total-limit $(call config_value,HOLD_CELLS_MAX) || status=1; \
+	$(own_check) check_spares -- $(OPENROAD_PYTHON) scripts/check_spares.py --odb $(1)/6_final.odb \
+		--spares $(1)/spare_cells.txt --config flow/config.mk || status=1; \
+	$(own_check) compare_abstract -- $(OPENROAD_PYTHON) scripts/compare_abstract.py --lef $(1)/views/isu.lef \
+		--odb $(1)/6_final.odb --reference tests/cases/release_1_1_abstract.json || status=1; \
 	sed -n '/^clock /,/^$$/p' $(1)/reports/6_final.rpt
 
-build/signoff/$(RUN).pass: $(BUILD)/6_final.gds $(ENDPOINT_REPORTS) $(SIGNOFF_INPUTS) signoff/isu.toml $(DESIGN_JSON) \
+build/signoff/$(RUN).pass: $(BUILD)/6_final.gds $(BUILD)/views/isu.lef $(ENDPOINT_REPORTS) $(SIGNOFF_INPUTS) signoff/isu.toml \
+		signoff/own_pending $(DESIGN_JSON) \
 		$(RTL_FILES) $(wildcard tb/*.sv)
 	rm -f $@
 	status=0; \
@@ -208,19 +218,6 @@ build/signoff/$(RUN).pass: $(BUILD)/6_final.gds $(ENDPOINT_REPORTS) $(SIGNOFF_IN
 	$(call own_checks,$(BUILD),rtl); \
 	wait $$whole || status=1; \
 	grep -v '^        note' build/signoff/$(RUN).log; \
-	if [ $$status -eq 0 ]; then touch $@; fi; \
-	exit $$status
-
-build/signoff/$(ECO_RUN).pass: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/eco1_clock.rpt $(SIGNOFF_INPUTS) signoff/isu_eco1.toml eco/isu_eco1.json \
-		$(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched build/signoff/$(RUN).pass
-	rm -f $@
-	status=0; \
-	mkdir -p build/signoff; \
-	signoff run signoff/isu_eco1.toml --record --out build/signoff/$(ECO_RUN) > build/signoff/$(ECO_RUN).log 2>&1 & \
-	whole=$$!; \
-	$(call own_checks,$(ECO_BUILD),$(ECO_SOURCE)/rtl); \
-	wait $$whole || status=1; \
-	grep -v '^        note' build/signoff/$(ECO_RUN).log; \
 	if [ $$status -eq 0 ]; then touch $@; fi; \
 	exit $$status
 
@@ -246,80 +243,3 @@ test: $(SRAM_VIEWS)
 .PHONY: reset_check
 reset_check:
 	$(PYTHON) scripts/reset_check.py
-
-# functional ECO 1 (release 1.1): the pipe stall counters, patched into a copy of the RTL and testbench and
-# made on release 1.0's final database
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(wildcard rtl/*.sv))
-ECO_STAMPS = $(ECO_BUILD)/stamps
-ECO_RTL_INPUTS = $(wildcard rtl/*.sv) eco/rtl.patch
-ECO_TB_INPUTS = $(wildcard tb/*.sv) eco/tb.patch
-ECO_SYNTH_INPUTS = scripts/make_platform.py flow/config.mk scripts/report_synth.py $(ECO_RTL_INPUTS)
-ECO_STAGE_INPUTS = flow/open.tcl flow/eco1.tcl scripts/eco1_patch.py constraints/isu.sdc
-ECO_REPAIR_INPUTS = $(ECO_INPUTS) flow/eco1_hold.tcl
-ECO_FINAL_INPUTS = flow/open.tcl flow/finish.tcl scripts/clock_report.tcl scripts/check_stack.py constraints/isu.sdc
-ORFS_ECO = $(call orfs,$(ECO_BUILD),$(ECO_RTL_FILES))
-# the ECO's route is pinned to its own thread count, so that it repeats exactly
-ECO_CORES = 12
-$(foreach stage,RTL TB SYNTH STAGE REPAIR FINAL,$(shell $(PYTHON) scripts/stamp.py $(ECO_STAMPS)/$(stage).sha $(ECO_$(stage)_INPUTS)))
-
-.PHONY: eco1_source eco1_synth eco1 eco1_final eco1_bench eco1_test
-
-eco1_source: $(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched
-
-# each copy is remade from the released files and its patch
-$(ECO_SOURCE)/rtl/patched: $(ECO_STAMPS)/RTL.sha
-	rm -rf $(ECO_SOURCE)/rtl
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/rtl.patch
-	touch $@
-
-$(ECO_SOURCE)/tb/patched: $(ECO_STAMPS)/TB.sha
-	rm -rf $(ECO_SOURCE)/tb
-	mkdir -p $(ECO_SOURCE)
-	cp -r tb $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/tb.patch
-	touch $@
-
-eco1_synth: $(ECO_BUILD)/1_synth.odb
-
-$(ECO_BUILD)/1_synth.odb: $(PLATFORM_DIR)/config.mk $(ECO_SOURCE)/rtl/patched $(ECO_STAMPS)/SYNTH.sha
-	rm -f $(ECO_BUILD)/1_*
-	$(ORFS_ECO) synth
-	cp $(ECO_BUILD)/1_2_yosys.v $(ECO_BUILD)/1_synth.v
-	$(PYTHON) scripts/report_synth.py $(ECO_BUILD)/1_synth.v | tee $(ECO_BUILD)/reports/synth_cells.txt
-
-# function of the patched design
-eco1_bench: $(SRAM_VIEWS) $(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched
-	signoff run signoff/isu_eco1.toml --only lock,design,bench --out build/signoff/eco1_bench
-
-eco1_test: $(SRAM_VIEWS) $(ECO_SOURCE)/rtl/patched $(ECO_SOURCE)/tb/patched
-	signoff run signoff/isu_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_test
-
-# the ECO on release 1.0's final database, then release 1.0's repair by swaps, the ECO's own hold swaps of
-# launching registers, final stage and GDS
-eco1: $(ECO_BUILD)/6_eco.odb
-
-$(ECO_BUILD)/6_route.odb: $(BUILD)/6_final.gds $(ECO_BUILD)/1_synth.odb $(ECO_STAMPS)/STAGE.sha
-	$(PYTHON) scripts/eco1_patch.py --old $(BUILD)/1_synth.v --new $(ECO_BUILD)/1_synth.v --out $(ECO_BUILD)/eco1_patch.tcl
-	ECO_START=../$(RUN)/6_final.odb ECO_START_CHAINS=$(CURDIR)/$(BUILD)/scan_chains.txt \
-		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 NUM_CORES=$(ECO_CORES)
-
-$(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/6_route.odb $(ECO_STAMPS)/REPAIR.sha
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(OPENROAD_PYTHON) scripts/apply_swaps.py --odb $(ECO_BUILD)/6_route.odb --swaps $(ECO_BUILD)/6_eco_swaps.txt \
-		--out $(ECO_BUILD)/6_eco.odb
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco1_hold.tcl RUN_LOG_NAME_STEM=6_eco1_hold
-	$(OPENROAD_PYTHON) scripts/apply_swaps.py --odb $(ECO_BUILD)/6_eco.odb --swaps $(ECO_BUILD)/6_eco1_hold_swaps.txt \
-		--out $(ECO_BUILD)/6_eco.odb
-
-# clock arrival at the new registers against their leaves' start registers
-$(ECO_BUILD)/reports/eco1_clock.rpt: $(ECO_BUILD)/6_final.gds scripts/eco1_clock.tcl
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/eco1_clock.tcl RUN_LOG_NAME_STEM=7_eco1_clock
-
-eco1_final: $(ECO_BUILD)/6_final.gds
-
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_eco.odb $(ECO_STAMPS)/FINAL.sha
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/finish.tcl RUN_LOG_NAME_STEM=6_final
-	$(ORFS_ECO) do-gds GDS_ALLOW_EMPTY="fake.*"
-	$(PYTHON_EXE) scripts/check_stack.py $@

@@ -8,7 +8,10 @@ was run, the interface and floorplan were written and the bench was run. R20
 to R23 come from a second review of the plan's cases and from the directed
 tests written for them. R24 to R28 come from a review of the release 1.1
 change (Humanes-ISU specification, Release 1.1) and its ECO plan, made
-before the ECO was built. Serious findings break
+before the ECO was built. R29 to R40 come from a review of the release 2.0
+plan (scan chains in clock-tree order, spare cells, hold repair), given only
+the requirements, the specification, the floorplan and clocking document and
+the plan, made before release 2.0 was built. Serious findings break
 function or a target, and minor ones break a corner case or a flow step.
 
 .. list-table::
@@ -298,3 +301,110 @@ function or a target, and minor ones break a corner case or a flow step.
      - The estimate is corrected in Humanes-ISU specification, Release 1.1
        (about 330 cells in all, unchanged).
      - ``cells_added`` goal of the ECO configuration
+   * - R29
+     - Release 1.1 ended with 2.5 ps of hold on an endpoint that the route
+       stage had repaired to 15 ps, so 12.5 ps were lost between the flow's
+       estimate and sign-off. A scan link repaired to 5 ps that lost as much
+       would miss hold by 7.5 ps in mode ``shift``, and after routing it has
+       no data cell to swap.
+     - Serious
+     - The 12.5 ps were lost at a staging write-data pin, whose macro has only
+       a typical view under a 10% derate, not on a link between flops. The
+       scan inputs stay at 5 ps, and the ECO stage ends with
+       ``flow/hold_swap.tcl``, which makes the launching register of any
+       endpoint still under 2 ps of hold one threshold voltage slower
+       where its outputs keep 30 ps of setup.
+     - Sign-off hold in mode ``shift`` at both corners; hold slack of the
+       links by class at the tree stage (``5_cts_scan_links.rpt``)
+   * - R30
+     - The walk's hop length on release 1.0's placement is 36.9 mm against
+       17.7 mm for the placement order, 2.08 times, over the target of 1.3.
+       The links within one leaf alone take about 30 mm, because placement
+       interleaves the flops of different clock gates.
+     - Serious
+     - None within the chain order. Ordering each clock gate's flops by
+       placement instead gave 37.9 mm, and the placement order leaves 4,849
+       of its 6,349 links between clock gates under 5 ps of hold. The miss
+       stands in ``signoff/own_pending`` with its figure.
+     - ``scripts/check_scan_order.py`` in ``make signoff``
+   * - R31
+     - The 17 um lattice has 99 points, of which 31 lie in a macro, its
+       halo or the keep-out, so 68 groups, 96 um2 of spare cells, would put
+       the cell area over 9,349 um2.
+     - Serious
+     - None needed. A group is placed only where both of its rows are clear
+       of the halos and taps within 3.2 um of the point, which leaves 52
+       groups on this floorplan (73 um2). The area is a goal of sign-off.
+     - ``scripts/check_spares.py``; goal ``cell_area_um2``
+   * - R32
+     - Spare cells have their inputs tied and their outputs open, against
+       the statement that every cell serves the function.
+     - Serious
+     - The spare cells are asked for by release 2.0 so that a later change
+       can be made in metal alone. They are named ``spare_*`` and are
+       described in Humanes-ISU floorplan and clocking, Spare cells, and in
+       the integration notes.
+     - Sign-off ``structure`` and ``equiv`` with the spare cells in place
+   * - R33
+     - A chain whose first flop is gated starts on the nearest free flop,
+       so the link from it to the gated flop carries the gate's late
+       clock, about 70 ps, and the heads taken from one chain would leave it
+       up to five flops shorter than the others.
+     - Minor
+     - The heads are taken out of the walk first, and the rest is cut so
+       that every chain of ``clk`` has the same length within one flop.
+       The head links are repaired like the other links between clock gates.
+     - ``scripts/check_scan_order.py`` (balance and starts); links between
+       gates in ``5_cts_scan_links.rpt``
+   * - R34
+     - The chain ends lie up to 300 um from the scan ports on the north edge,
+       against the rule that port registers lie within 15 um of their pins.
+     - Minor
+     - The rule serves the functional ports. The scan ports shift at 10 ns
+       with 40% of the period at the port, and the floorplan document says
+       that the rule does not apply to them.
+     - Sign-off timing in mode ``shift``
+   * - R35
+     - With the place, clock-tree and route stages changed in place, main can
+       no longer rebuild release 1.0 as the start of the release 1.1 ECO.
+     - Minor
+     - Releases 1.0 and 1.1 are rebuilt at their own commits, which the
+       README's Releases table gives with the command. Main no longer holds
+       the ECO stage.
+     - README, Releases
+   * - R36
+     - Moving the last flop one place up does not help if the two last flops
+       are both first stages of synchronizers, as chain 7 could have.
+     - Minor
+     - None needed. The stitching moves the last flop that is not a first
+       stage to the end, however many first stages come last.
+     - ``scripts/check_scan_order.py`` (chain ends); sign-off ``crossings``
+   * - R37
+     - The spare flops are in no chain, while the specification puts every
+       flop on a chain, so the CI chain check would count them as missing.
+     - Minor
+     - The floorplan document says that the spare flops are in no chain,
+       and the chain checks leave out cells named ``spare_*``.
+     - ``make check``; ``scripts/check_spares.py``
+   * - R38
+     - The plan's flop counts do not add up with the chain lengths of
+       release 1.1.
+     - Minor
+     - The counts come from the database of each run: 11,681 scan flops,
+       11,538 on ``clk`` in chains of 1,648 and 1,649, and 143 on
+       ``ring_clk``.
+     - ``scripts/check_scan_order.py``
+   * - R39
+     - A total of 1,720 hold cells leaves 1,174 for functional and SRAM hold,
+       against 1,260 in release 1.1, with the functional margins unchanged.
+     - Minor
+     - None in the plan. The total is measured, with each class, on the final
+       database.
+     - ``scripts/check_hold_cells.py`` in ``make signoff``
+   * - R40
+     - The SRAM estimates add up to 22.2 mW (4 x 3.0, 4 x 1.5 and 7 x 0.6),
+       while the floorplan document gives 23.2 mW.
+     - Minor
+     - The power figures of release 2.0 are taken from sign-off's report,
+       split by group, and the documents give them with their run.
+     - Sign-off ``power``

@@ -458,66 +458,88 @@ for a miss rate of up to about 10% of lookups.
 Scan
 ----
 
-Scan flops replace all flops after synthesis, in eight chains. Chains 0 to 6
-run on ``clk`` and are balanced to equal length, and chain 7 holds the ring
-node's flops on ``ring_clk``, so no chain mixes clocks and none needs a lockup
-latch. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` at the north edge,
-and the chains are reordered by placement after global placement. In mode
-``shift`` both clocks run at 100 MHz with ``scan_en`` at 1 and the clock
-gates open. Shift hold is repaired in the flow, where ``scan_en`` is left free,
-and checked at sign-off in mode ``shift`` (Humanes-ISU design review, R12).
+Scan flops replace all flops at the floorplan, in eight chains. Chains 0 to 6
+run on ``clk`` and hold equal shares of its flops, within one flop of each
+other. Chain 7 holds the ring node's 143 flops on ``ring_clk``. The
+constraints time ``scan_in[7]`` and ``scan_out[7]`` on ``ring_clk`` and bound
+every path between the two clocks by one ``clk`` period without a hold check,
+so a chain that mixed the clocks would need a lockup latch and would break
+that bound at its ports. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` at
+the north edge. In mode ``shift`` both clocks run at 100 MHz with ``scan_en``
+at 1 and the clock gates open.
 
-Release 1.1 ECO
----------------
+Until the clock tree is built, each flop's SI takes its own D net. The chains
+are stitched once the tree is built and balanced, ahead of any timing repair.
+Each clock's flops are put in the order of a walk of its tree from the clock
+port: at each net of the tree the walk goes on to the nearest of its loads,
+a flop or the centre of the flops under a buffer or clock gate, so the flops
+of one leaf follow each other, and the leaves under one driver and the
+subtrees under one clock gate do too. A leaf's flops follow a short path from
+where the walk enters it. The sequence is cut into the chains in walk order.
 
-Release 1.1 (Humanes-ISU specification, Release 1.1) is made as an ECO on
-release 1.0's final database, so the outline, pins, macros, grid, clock tree
-and every cell of release 1.0 stay where they are; the wires do not, since
-the route that stands routes every net again. ``make eco1`` runs it after
-release 1.0's final stage, in ``build/eco1``:
+A scan link between two flops of one leaf shares the whole clock path, and
+one between two leaves under one clock gate shares it down to that gate,
+with the leaves balanced to a few ps. A link between two clock gates
+diverges near the root, and the 5% early and late derates on the two
+uncommon paths outweigh a flop's clock-to-output. On release 1.0's clock
+tree, with the chains in placement order, 4,849 of 6,349 links between clock
+gates had under 5 ps of hold; with the chains in walk order 37 of 1,031 links
+between leaves or gates had (``scripts/scan_links.tcl``).
 
-==============  ============================================================
-Step            Work
-==============  ============================================================
-patch           RTL and testbench patches from ``eco/`` applied to copies
-synthesis       the patched RTL, with release 1.0's settings
-netlist         the cones of the new registers copied from that netlist with
-                its register names (``scripts/eco1_patch.py``), and a term on
-                each answer register, with a buffer on each counter select,
-                and on the counter clock gate's enable
-placement       each new cell at the mean of its pins, the stall event
-                registers and their cones at the pipe ports' buffers, then
-                legalized with every start cell locked; fill cells give way
-                and the sites left over are filled again
-scan and clock  the 64 counters on four leaf buffers of their own, copies
-                of a leaf buffer of the counter gate's tree on its parent
-                net; the two event flops on the leaf of their nearest
-                neighbour on the free clock; the counters' scan enable
-                through four buffers of their own fed from a release 1.0
-                counter's scan enable net, the event flops on their
-                neighbour's; each chain's new flops in one run inside the
-                stretch of their clock gate
-hold            a delay cell in front of each endpoint with under 10 ps of
-                hold in release 1.0's extracted timing and over 80 ps of
-                setup, placed at the endpoint's pin
-route           every signal and clock net routed again from a new global
-                route, as in release 1.0's route stage (``ECO1_ROUTE =
-                whole``); the route of only the touched nets and those
-                within 3 um of them (``ECO1_ROUTE = incremental``) stopped
-                at a pin that kept wires blocked (Functional ECO 1 run
-                record)
-repair          release 1.0's ECO stage: setup, hold and slew repair by
-                threshold-voltage swaps on the routed database; then
-                ``flow/eco1_hold.tcl``: the launching register of each
-                endpoint under 2 ps of hold one threshold voltage slower
-final           the final stage and GDS of release 1.0, on this database
-==============  ============================================================
+Each chain starts on a flop of the free clock tree, because the scan input's
+minimum delay counts from the mean arrival of the free registers and a gated
+flop's clock arrives up to 70 ps later. A chain whose first flop in walk order
+is gated starts instead on the free flop nearest to that one, taken out of
+its place in the walk, and the rest is cut so that the chains stay equal. No
+chain ends on a synchronizer's first stage: the last flop that is not one
+moves to the end. The chain ports lie at x 135 to 155 um on the north edge,
+far from most chain ends. The first and last hops of a chain carry only shift
+data at 10 ns, so the port register rule of 15 um does not apply to them.
 
-The counter flops go to chains 0 and 1, which hold the counter gate's
-stretches, and the two event flops to chains 5 and 6 beside the pipe ports.
-Chains 0 and 1 then hold 1,670 and 1,672 flops against 1,639 and 1,640 on
-chains 2 to 6, so a shift takes 32 cycles (2%) longer than with equal chains
-(Humanes-ISU design review, R27).
+Hold repair treats the scan inputs apart. The functional endpoints are
+repaired to 10 ps after the tree and 15 ps at global route, while the SI pins
+carry a hold false path, and the SI pins are then repaired to 5 ps. With the
+chains in walk order on release 1.0's tree, 37 of the 1,031 links between
+leaves had under 5 ps of hold at the tree stage, 104 under 10 ps and 438
+under 15 ps, while release 1.0, with every endpoint repaired to 10 and 15 ps,
+gave 2,047 of its 3,711 links between leaves of one gate a hold buffer.
+Whatever hold a scan link has lost by sign-off is mended after routing by a
+slower launching register.
+
+Spare cells
+-----------
+
+Spare cells allow a later change in metal alone. A group is placed after
+global placement on each point of a 17 um lattice that starts half a pitch
+inside the core's south-west corner, where it fits in the two rows nearest
+the point, shifted by up to 3.2 um along them, without touching a macro with
+its halo, the keep-out or a well tap. Lattice points over macros and in the
+keep-out get no group. Each group holds the same cells, all LVT:
+
+=========  =====  =================================================
+Cell       Count  Use
+=========  =====  =================================================
+INVx2      2      inversion, small buffering
+NAND2x1    2      any two-input function
+NOR2x1     2      any two-input function
+AOI22x1    1      and-or with inversion
+OAI22x1    1      or-and with inversion
+XOR2x1     1      parity, compare, invert under control
+BUFx2      1      buffering, delay
+SDFHx1     1      register, scan flop with QN only
+TIELOx1    1      ties every input of the group low
+=========  =====  =================================================
+
+The cells are placed FIRM, so legalization, repair and the clock tree
+leave them where they are, and the gates, the tie cell and its net are
+dont_touch. Every input is on the group's tie net, every output is open.
+The spare flop's CLK joins the ``clk`` net before the tree is built, so the
+tree builder puts it on the leaf of its neighbours and its clock arrives with
+theirs, ready for a metal-only change to use. Its D, SI and SE are tied low
+and it is in no scan chain, since it holds nothing. The tree builder stops at
+a dont_touch flop, so the spare flops are not held that way.
+``build/isu/spare_cells.txt`` lists every spare cell with its group, lattice
+point and place. The groups of release 2.0 are listed in its run record.
 
 Implementation flow
 -------------------
@@ -530,18 +552,21 @@ Stage       Work
 ==========  ==============================================================
 floorplan   outline, macros, pins, keep-out, taps, scan flop swap
 pdn         grid as above, track share of the M6 and M7 straps
-place       global placement, chain stitching by location, detailed
-            placement
+place       global placement, spare cells, repair, detailed placement
 cts         SRAM clock pins off the net, tree on M5 wires, a leaf buffer
-            copy for each SRAM clock pin, design and setup repair, hold
-            repair at 10 ps
+            copy for each SRAM clock pin, balancing, chains stitched in
+            tree order, design and setup repair, hold repair at 10 ps
+            and at 5 ps on the scan inputs
 route       global route, design repair with a 20% slew margin, setup
-            repair at 15 ps, hold repair at 15 ps, setup repair at 10 ps
-            that keeps the hold buffers, fill, detailed route
+            repair at 15 ps, hold repair at 15 ps and at 5 ps on the scan
+            inputs, setup repair at 10 ps that keeps the hold buffers,
+            fill, detailed route
 eco         OpenRCX extraction, setup, hold and slew repair by swaps of
             threshold voltage at one size, clock buffers included for hold
-            misses that no data cell can mend, made on the routed database
-            by ``scripts/apply_swaps.py``
+            misses that no data cell can mend, then a launching register
+            one threshold voltage slower for each endpoint still under
+            2 ps of hold, all made on the routed database by
+            ``scripts/apply_swaps.py``
 final       database, netlist, SPEF, clock report, GDS and stack check
 views       abstract LEF, a timing model a corner, netlist, SPEF, SDC, GDS
 ==========  ==============================================================

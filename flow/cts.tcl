@@ -118,7 +118,13 @@ read_sdc $::env(SDC_FILE)
 detailed_placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 balance_clock BUFx4_ASAP7_75t_L {gate 3 0.75 8 leaf 2 0.75 20}
+
+# scan chains in the order of the built tree
+source [file join [file dirname [info script]] scan.tcl]
 estimate_parasitics -placement
+utl::teeFileBegin $::env(REPORTS_DIR)/5_cts_scan_links.rpt
+source scripts/scan_links.tcl
+utl::teeFileEnd
 
 # setup and hold repair at both corners
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization $::env(CORE_UTILIZATION_MAX)
@@ -127,10 +133,10 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization $::env(CO
 # hold repair in two rounds, the second after legalization has moved clock and hold buffers
 # the delay cells are freed for hold alone; the platform's *xp* pattern bars them as weak drivers
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -max_utilization $::env(CORE_UTILIZATION_MAX)
+repair_hold 10
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -max_utilization $::env(CORE_UTILIZATION_MAX)
+repair_hold 10
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # detailed placement

@@ -23,3 +23,14 @@ proc load_stage {odb {corners ""}} {
 
     source $::env(SET_RC_TCL)
 }
+
+# Hold repair with a margin for functional endpoints and a smaller one for scan inputs. A shift link between
+# two leaves of one gate holds with a few ps to spare at sign-off, and the functional margin gave half of
+# them a buffer (2,047 of 3,711 links in release 1.0), so the scan inputs are left out of the first pass.
+proc repair_hold {margin args} {
+    set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+    set_false_path -hold -to $scan_inputs
+    repair_timing -hold -hold_margin $margin -max_utilization $::env(CORE_UTILIZATION_MAX) {*}$args
+    unset_path_exceptions -hold -to $scan_inputs
+    repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -max_utilization $::env(CORE_UTILIZATION_MAX) {*}$args
+}

@@ -22,10 +22,8 @@ source [file join [file dirname [info script]] pins.tcl]
 # global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
-# scan stitching by location
-if {[file exists flow/scan.tcl]} {
-    source flow/scan.tcl
-}
+# spare cells on their lattice, before repair fills the gaps
+source [file join [file dirname [info script]] spares.tcl]
 
 # repair
 estimate_parasitics -placement

@@ -38,7 +38,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # The staging write-data pins need about 110 ps of data delay at the fast corner behind a word
 # select whose slow path fills the cycle, and hold repair that may not touch setup left them at
 # -14 ps. Hold goes first here, and the setup repair after it keeps every hold buffer.
-repair_timing -hold -hold_margin 15 -allow_setup_violations -max_utilization $::env(CORE_UTILIZATION_MAX)
+repair_hold 15 -allow_setup_violations
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100 -max_utilization $::env(CORE_UTILIZATION_MAX)
 detailed_placement

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc scan_inputs {inst} {
     set inputs {}
@@ -10,124 +11,196 @@ proc scan_inputs {inst} {
     return $inputs
 }
 
-# clock port behind a pin, through clock gates and buffers
-proc scan_clock_port {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set gate [$driver getInst]
-        set inputs [scan_inputs $gate]
-        if {[string match ICG* [[$gate getMaster] getName]]} {
-            set net [[$gate findITerm CLK] getNet]
-        } elseif {[llength $inputs] == 1} {
-            set net [[lindex $inputs 0] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
+proc scan_flop {inst} {
+    expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
+}
+
+proc clock_cell {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match BUF* $master] || [string match ICG* $master]}
 }
 
 # clock gate ahead of a flop, or an empty name for the free clock
 proc scan_clock_gate {inst} {
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        return [[$driver getInst] getName]
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            return [$cell getName]
+        }
+        if {![clock_cell $cell]} {
+            return ""
+        }
+        set net [[lindex [scan_inputs $cell] 0] getNet]
     }
     return ""
 }
 
-# Links between flops behind different clock gates diverge near the clock root, and OCV on that long
-# uncommon path gave 5,751 of 6,369 such links a hold miss (5,868 buffers), against 257 of 5,181 links within
-# one gate. Each gate's flops therefore run as one stretch, in the order that the serpentine meets them.
-proc scan_by_gate {order} {
-    set groups {}
-    set position 0
-    foreach inst $order {
-        set gate [scan_clock_gate $inst]
-        dict lappend groups $gate $inst
-        dict lappend positions $gate $position
-        incr position
-    }
-    set keyed {}
-    dict for {gate members} $groups {
-        set places [dict get $positions $gate]
-        lappend keyed [list $gate [expr {[tcl::mathop::+ {*}$places] / double([llength $places])}]]
-    }
-    set result {}
-    foreach entry [lsort -real -index 1 $keyed] {
-        lappend result {*}[dict get $groups [lindex $entry 0]]
-    }
-    return $result
-}
-
-# serpentine over bands, north to south or south to north
-proc scan_serpentine {flops downward} {
-    if {[llength $flops] == 0} {
-        return {}
-    }
-    set xs [lmap flop $flops {lindex $flop 1}]
-    set ys [lmap flop $flops {lindex $flop 2}]
-    set left [tcl::mathfunc::min {*}$xs]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - $left + 1}]
-    set bottom [tcl::mathfunc::min {*}$ys]
-    set top [tcl::mathfunc::max {*}$ys]
-    set height [expr {$top - $bottom + 1}]
-
-    # band height that balances the runs across the set against the steps within a band
-    set band [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $flops])))}]
-    set keyed {}
-    foreach flop $flops {
-        lassign $flop inst x y
-        if {$downward} {
-            set index [expr {($top - $y) / $band}]
-        } else {
-            set index [expr {($y - $bottom) / $band}]
-        }
-        if {$index % 2} {
-            set x [expr {$width - ($x - $left)}]
-        } else {
-            set x [expr {$x - $left}]
-        }
-        lappend keyed [list $inst [expr {wide($index) * 2 * $width + $x}]]
-    }
-    return [lmap flop [lsort -integer -index 1 $keyed] {lindex $flop 0}]
-}
-
-# flops by clock domain, at the centres of their global placement
-set domains {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock [scan_clock_port [$inst findITerm CLK]]
-    if {$clock eq ""} {
-        utl::error FLW 311 "scan: no clock port found behind [$inst getName]/CLK"
-    }
+proc inst_centre {inst} {
     set box [$inst getBBox]
-    dict lappend domains $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
-dict for {clock flops} $domains {
-    if {[lsearch -exact $chain_clocks $clock] < 0} {
-        utl::error FLW 312 "scan: [llength $flops] flops on $clock, which has no chain"
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# clock output net of a tree cell
+proc clock_output {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            return [$pin getNet]
+        }
     }
+    return "NULL"
+}
+
+# scan flops under each net of the tree, with their summed centres
+proc tree_weight {net} {
+    global tree_sum
+    set key [$net getName]
+    if {[dict exists $tree_sum $key]} {
+        return [dict get $tree_sum $key]
+    }
+    set count 0
+    set x 0
+    set y 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        if {[scan_flop $inst] && [[$load getMTerm] getName] eq "CLK"} {
+            lassign [inst_centre $inst] cx cy
+            incr count
+            incr x $cx
+            incr y $cy
+        } elseif {[clock_cell $inst] && [clock_output $inst] ne "NULL"} {
+            lassign [tree_weight [clock_output $inst]] sub_count sub_x sub_y
+            incr count $sub_count
+            incr x $sub_x
+            incr y $sub_y
+        }
+    }
+    dict set tree_sum $key [list $count $x $y]
+    return [list $count $x $y]
+}
+
+# Flops in the order of the clock tree: a leaf's flops follow each other, and the leaves and branches of
+# one driver follow each other, each time taking the one nearest to where the walk stands.
+proc tree_order {net position} {
+    set start $position
+    set items {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        if {[scan_flop $inst] && [[$load getMTerm] getName] eq "CLK"} {
+            lappend items [list flop $inst [inst_centre $inst]]
+        } elseif {[clock_cell $inst] && [clock_output $inst] ne "NULL"} {
+            set output [clock_output $inst]
+            lassign [tree_weight $output] count x y
+            if {$count > 0} {
+                lappend items [list branch $output [list [expr {$x / $count}] [expr {$y / $count}]]]
+            }
+        }
+    }
+    set order {}
+    while {[llength $items]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach item $items {
+            set d [distance $position [lindex $item 2]]
+            if {$best_distance < 0 || $d < $best_distance} {
+                set best $index
+                set best_distance $d
+            }
+            incr index
+        }
+        lassign [lindex $items $best] kind object place
+        set items [lreplace $items $best $best]
+        if {$kind eq "flop"} {
+            lappend leaf $object
+            set position $place
+        } else {
+            lassign [tree_order $object $position] sub_order position
+            lappend order {*}$sub_order
+        }
+    }
+    if {[info exists leaf]} {
+        lappend order {*}[untangle $start $leaf]
+        set position [inst_centre [lindex $order end]]
+    }
+    return [list $order $position]
+}
+
+# 2-opt on a leaf's path from where the walk entered it, with a free end
+proc untangle {start path} {
+    set points [concat [list $start] [lmap inst $path {inst_centre $inst}]]
+    set count [llength $points]
+    set improved 1
+    while {$improved} {
+        set improved 0
+        for {set i 0} {$i < $count - 2} {incr i} {
+            for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+                set a [lindex $points $i]
+                set b [lindex $points $i+1]
+                set c [lindex $points $j]
+                set old [distance $a $b]
+                set new [distance $a $c]
+                if {$j + 1 < $count} {
+                    set d [lindex $points $j+1]
+                    set old [expr {$old + [distance $c $d]}]
+                    set new [expr {$new + [distance $b $d]}]
+                }
+                if {$new < $old} {
+                    set points [concat [lrange $points 0 $i] [lreverse [lrange $points $i+1 $j]] [lrange $points $j+1 end]]
+                    set path [concat [lrange $path 0 $i-1] [lreverse [lrange $path $i $j-1]] [lrange $path $j end]]
+                    set improved 1
+                }
+            }
+        }
+    }
+    return $path
+}
+
+proc hop_length {order} {
+    set length 0
+    for {set i 1} {$i < [llength $order]} {incr i} {
+        set length [expr {$length + [distance [inst_centre [lindex $order $i-1]] [inst_centre [lindex $order $i]]]}]
+    }
+    return $length
+}
+
+# flops of each clock, in the order of its tree
+set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+set tree_sum {}
+set sequences {}
+foreach clock [lsort -unique $chain_clocks] {
+    set root [[$block findBTerm $clock] getNet]
+    set pins [$block findBTerm $clock]
+    lassign [$pins getFirstPinLocation] found px py
+    set sequence [lindex [tree_order $root [list $px $py]] 0]
+    dict set sequences $clock $sequence
+}
+set scan_flops [llength [lmap inst [$block getInsts] {expr {[scan_flop $inst] ? $inst : [continue]}}]]
+set reached [llength [concat {*}[dict values $sequences]]]
+set distinct [llength [lsort -unique [lmap inst [concat {*}[dict values $sequences]] {$inst getName}]]]
+if {$reached != $scan_flops || $distinct != $reached} {
+    utl::error FLW 311 "scan: the clock trees reach $distinct of $scan_flops scan flops ($reached visits)"
 }
 
 # A chain that ended on a synchronizer's first stage would give the crossing a second load that
-# leaves the block, so such a flop is moved one place up.
+# leaves the block.
 set sync_first {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [string match *_sync.stage* [$inst getName]]} {
+    if {[scan_flop $inst] && [string match *_sync.stage* [$inst getName]]} {
         dict set sync_first [$inst getName] 1
     }
 }
@@ -135,7 +208,67 @@ if {[dict size $sync_first] == 0} {
     utl::error FLW 313 "scan: no synchronizer first stage found"
 }
 
-# the cell that buffer_ports gave scan_en, if any
+# Equal cuts of each sequence. The scan input's minimum delay counts from the early arrival at the reference
+# register, and a gated flop's clock comes up to 70 ps later at the slow corner, so a chain that would start on a
+# gated flop starts on the ungated flop nearest to that one instead, taken out of its place further on.
+proc chain_sizes {total count} {
+    set sizes {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend sizes [expr {$total / $count + ($index < $total % $count)}]
+    }
+    return $sizes
+}
+
+proc chain_pieces {sequence count} {
+    set sizes [chain_sizes [llength $sequence] $count]
+    set heads {}
+    set start 0
+    set taken {}
+    foreach size $sizes {
+        set first [lindex $sequence $start]
+        if {[scan_clock_gate $first] eq ""} {
+            lappend heads ""
+        } else {
+            set place [inst_centre $first]
+            set best ""
+            foreach inst $sequence {
+                if {[scan_clock_gate $inst] ne "" || [dict exists $taken [$inst getName]]} {
+                    continue
+                }
+                set d [distance $place [inst_centre $inst]]
+                if {$best eq "" || $d < $best_distance} {
+                    set best $inst
+                    set best_distance $d
+                }
+            }
+            if {$best eq ""} {
+                utl::error FLW 315 "scan: no ungated flop left to start a chain on"
+            }
+            dict set taken [$best getName] 1
+            lappend heads $best
+        }
+        incr start $size
+    }
+    set rest [lmap inst $sequence {expr {[dict exists $taken [$inst getName]] ? [continue] : $inst}}]
+    set pieces {}
+    set start 0
+    foreach size $sizes head $heads {
+        if {$head eq ""} {
+            set piece [lrange $rest $start [expr {$start + $size - 1}]]
+            incr start $size
+        } else {
+            set piece [concat [list $head] [lrange $rest $start [expr {$start + $size - 2}]]]
+            incr start [expr {$size - 1}]
+        }
+        if {[scan_clock_gate [lindex $piece 0]] ne ""} {
+            utl::error FLW 316 "scan: a chain of [llength $piece] flops starts on the gated flop [[lindex $piece 0] getName]"
+        }
+        lappend pieces $piece
+    }
+    return $pieces
+}
+
+# port buffer that buffer_ports gave scan_en, the model for the scan ports' own
 set port_buffer ""
 set enable_loads [[[$block findBTerm scan_en] getNet] getITerms]
 if {[llength $enable_loads] == 1} {
@@ -145,69 +278,20 @@ if {[llength $enable_loads] == 1} {
     }
 }
 
-# chains by location
-set dbu [$block getDbUnitsPerMicron]
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
 set report [open $chain_file w]
 puts $report "chain\tposition\tinstance\tclock"
-dict for {clock flops} $domains {
+set total_hops 0
+dict for {clock sequence} $sequences {
     set chains [lsearch -all -exact $chain_clocks $clock]
-    set count [llength $chains]
-    set flops [lsort -integer -index 1 $flops]
-    set total [llength $flops]
-    set start 0
-    set index 0
-    foreach chain $chains {
-
-        # equal shares in strips from west to east, each run south on its west half and back north
-        set size [expr {$total / $count + ($index < $total % $count)}]
-        incr index
-        set strip [lrange $flops $start [expr {$start + $size - 1}]]
-        incr start $size
-        set half [expr {($size + 1) / 2}]
-        set order [scan_by_gate [concat [scan_serpentine [lrange $strip 0 [expr {$half - 1}]] 1] \
-            [scan_serpentine [lrange $strip $half end] 0]]]
-
-        # run the chain from the end nearer its scan_in pin
+    set pieces [chain_pieces $sequence [llength $chains]]
+    foreach chain $chains order $pieces {
         set scan_in [$block findBTerm scan_in\[$chain\]]
         set scan_out [$block findBTerm scan_out\[$chain\]]
         set in_box [$scan_in getBBox]
         set out_box [$scan_out getBBox]
-        set first_box [[lindex $order 0] getBBox]
-        set last_box [[lindex $order end] getBBox]
-        set forward [expr {abs([$in_box xMin] - [$first_box xMin]) + abs([$in_box yMin] - [$first_box yMin])
-            + abs([$out_box xMin] - [$last_box xMin]) + abs([$out_box yMin] - [$last_box yMin])}]
-        set backward [expr {abs([$in_box xMin] - [$last_box xMin]) + abs([$in_box yMin] - [$last_box yMin])
-            + abs([$out_box xMin] - [$first_box xMin]) + abs([$out_box yMin] - [$first_box yMin])}]
-        if {$backward < $forward} {
-            set order [lreverse $order]
-        }
 
-        # The scan input's minimum delay counts from the early arrival at the reference register, and a gated
-        # flop's clock comes up to 70 ps later at the slow corner (scan_in[2] missed hold by 12.8 ps so). The
-        # chain therefore starts on the ungated flop nearest its scan input.
-        if {[scan_clock_gate [lindex $order 0]] ne ""} {
-            set nearest -1
-            set nearest_distance 0
-            set position 0
-            foreach inst $order {
-                if {[scan_clock_gate $inst] eq ""} {
-                    set box [$inst getBBox]
-                    set distance [expr {abs([$in_box xMin] - [$box xMin]) + abs([$in_box yMin] - [$box yMin])}]
-                    if {$nearest < 0 || $distance < $nearest_distance} {
-                        set nearest $position
-                        set nearest_distance $distance
-                    }
-                }
-                incr position
-            }
-            if {$nearest > 0} {
-                set order [linsert [lreplace $order $nearest $nearest] 0 [lindex $order $nearest]]
-            } else {
-                utl::warn FLW 315 "scan: chain $chain has no ungated flop to start on"
-            }
-        }
-
+        # a synchronizer's first stage moves one place up from the end
         for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
             if {![dict exists $sync_first [[lindex $order $last] getName]]} {
                 break
@@ -229,10 +313,8 @@ dict for {clock flops} $domains {
         }
         set in_net $net
 
-        # SI from the previous QN
-        set length 0
+        # SI from the previous QN, in place of the D net that it held since the flop swap
         set position 0
-        set previous_box $in_box
         foreach inst $order {
             set scan_pin [$inst findITerm SI]
             $scan_pin disconnect
@@ -242,9 +324,6 @@ dict for {clock flops} $domains {
                 set net [odb::dbNet_create $block [$inst getName]_qn]
                 [$inst findITerm QN] connect $net
             }
-            set box [$inst getBBox]
-            set length [expr {$length + abs([$box xMin] - [$previous_box xMin]) + abs([$box yMin] - [$previous_box yMin])}]
-            set previous_box $box
             puts $report "$chain\t$position\t[$inst getName]\t$clock"
             incr position
         }
@@ -285,9 +364,13 @@ dict for {clock flops} $domains {
                     -location [list [expr {[$out_box xMin] / double($dbu)}] [expr {[$out_box yMin] / double($dbu)}]]
             }
         }
-        set length [expr {$length + abs([$out_box xMin] - [$previous_box xMin]) + abs([$out_box yMin] - [$previous_box yMin])}]
-        utl::report [format "scan: chain %d on %s, %d flops, %.0f um" $chain $clock [llength $order] [expr {double($length) / $dbu}]]
+
+        set hops [hop_length $order]
+        set total_hops [expr {$total_hops + $hops}]
+        set leaves [llength [lsort -unique [lmap inst $order {[[[$inst findITerm CLK] getNet] getFirstOutput] getInst}]]]
+        utl::report [format "scan: chain %d on %s, %d flops on %d leaves, %.0f um of hops" $chain $clock [llength $order] \
+            $leaves [expr {double($hops) / $dbu}]]
     }
 }
 close $report
-utl::report "scan: chain order in $chain_file"
+utl::report [format "scan: %.0f um of hops in all, chain order in %s" [expr {double($total_hops) / $dbu}] $chain_file]

@@ -251,6 +251,23 @@ def clock_source(inst):
     return None
 
 
+def enable_source(inst):
+    """The input port that drives a flop's SE through repeaters, None if there is none."""
+    net = inst.findITerm("SE").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        bterms = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if bterms:
+            return bterms[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers or not is_repeater(drivers[0].getInst()):
+            return None
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if inputs else None
+    return None
+
+
 def next_on_chain(net, end_net):
     """The scan flop that a net feeds through buffers and inverters, "end" at the scan output, None if there is none."""
     frontier = [net]
@@ -289,9 +306,17 @@ def trace_chain(block, index):
 def check_scan(block, settings, findings, required):
     chains = int(settings["SCAN_CHAINS"])
     clocks = settings["SCAN_CHAIN_CLOCKS"].split()
-    scan_flops = sum(1 for inst in block.getInsts() if is_scan_flop(inst))
+    flops = [inst for inst in block.getInsts() if is_scan_flop(inst) and not inst.getName().startswith("spare_")]
+    scan_flops = len(flops)
     in_chains = 0
     problems = []
+    plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
+    if plain:
+        problems.append(f"{len(plain)} flops without scan, for example {plain[0]}")
+    enable = block.findBTerm("scan_en")
+    off_enable = [inst.getName() for inst in flops if enable_source(inst) != "scan_en"]
+    if enable is None or off_enable:
+        problems.append(f"{len(off_enable)} of {scan_flops} scan flops have SE off the scan_en port, for example {off_enable[:1]}")
     stitched = 0
     for index in range(chains):
         flops, problem = trace_chain(block, index)
@@ -316,7 +341,7 @@ def check_scan(block, settings, findings, required):
     elif stitched:
         findings.report("scan", f"{stitched} chains hold all {scan_flops} scan flops")
     else:
-        findings.report("scan", f"chains not stitched yet ({scan_flops} scan flops)")
+        findings.report("scan", f"chains not stitched yet, {scan_flops} scan flops on scan_en")
 
 # threshold-voltage mix, as a share of standard-cell instances
 def check_vt(block, settings, findings):

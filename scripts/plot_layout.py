@@ -6,6 +6,7 @@ import odb
 
 # unit colours, first match wins
 UNITS = [
+    ("spare_", (255, 255, 0)),
     ("u_frontend.u_cache.", (70, 150, 230)),
     ("u_frontend.u_stager", (90, 200, 120)),
     ("u_frontend.u_staging.", (40, 170, 160)),

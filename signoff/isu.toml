@@ -11,6 +11,15 @@ synth = "build/$run/1_synth.v"
 odb = "build/$run/6_final.odb"
 gds = "build/$run/6_final.gds"
 
+# release 2.0 keeps release 1.1's power and cell area, spare cells included
+[[goal]]
+figure = "power_mw"
+max = 42.28
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9349
+
 # seven-layer stack derived from the kit at build time by scripts/make_platform.py
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209_m7.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]

@@ -147,21 +147,19 @@ sign-off and is not part of this repository. The ASAP7 kit is read from
 | Command | Result |
 |---|---|
 | `make test` | the test command: lock, design, bench, coverage and mutants through `signoff` |
-| `make eco1_test` | the same for release 1.1, on the patched copies of the RTL and testbench |
 | `make model` | the clause-level performance model |
 | `make platform` | the seven-layer platform derived from the kit, in `build/platform/asap7_m7` |
 | `make synth` | synthesis at the slow corner |
 | `make floorplan`, `make pdn`, `make place` | the project's own stages through detailed placement, each saving a database in `build/isu` |
-| `make check` | the floorplan, Vt and scan targets on the placed database |
-| `make scan` | a pattern shifted through every scan chain of the placed netlist |
+| `make check` | the floorplan, Vt and scan targets on the placed database: scan flops in place of every flop, each on `scan_en` |
+| `make scan` | a pattern shifted through every scan chain of the netlist with its clock tree, where the chains are stitched |
 | `make reset_check` | the four-state reset simulation of the RTL in Icarus |
-| `make cts`, `make route` | the clock tree and routing stages, with repair at global route |
-| `make eco` | setup, hold and slew repair by threshold-voltage swaps of one size, clock buffers included, made on the routed database from its extracted parasitics |
+| `make cts`, `make route` | the clock tree with the scan chains stitched in its order, and routing, with repair at global route |
+| `make eco` | setup, hold and slew repair by threshold-voltage swaps of one size, clock buffers included, then a slower launching register where hold is still short, all made on the routed database from its extracted parasitics |
 | `make final` | the final database, netlist and SPEF, the GDS and its stack check |
-| `make eco1`, `make eco1_final` | release 1.1: synthesis of the patched RTL, the ECO on release 1.0's final database (new cells, delay cells for hold, clock and scan, route of every net), release 1.0's swap repair and the ECO's hold swaps on it, then its final database and GDS in `build/eco1` |
-| `make views` | the hand-off views in `build/isu/views` and, for release 1.1, `build/eco1/views`: abstract LEF with the keep-out open on M1..M4, late and early Liberty timing models for the slow and the fast corner, the clock arrivals the port budgets count from, netlist, SPEF, SDC of each mode, GDS and the stack script; the abstract is checked against the routed database, and the models are read back under a top level (`tests/cases/isu_top.v`) and compared with the flat block's own timing |
+| `make views` | the hand-off views in `build/isu/views`: abstract LEF with the keep-out open on M1..M4, late and early Liberty timing models for the slow and the fast corner, the clock arrivals the port budgets count from, netlist, SPEF, SDC of each mode, GDS and the stack script; the abstract is checked against the routed database, and the models are read back under a top level (`tests/cases/isu_top.v`) and compared with the flat block's own timing |
 | `make endpoints` | the ten worst setup (slow) and hold (fast) endpoints of the final design in modes `func` and `shift`, and the hold buffers by the class of pin they delay |
-| `make signoff` | for release 1.0 and then release 1.1, the whole sign-off of the final design, then the project's own checks on it: outline, utilization, keep-out, pins, macros, layers, Vt mix and chains, M6 and M7 track share, stack, cell count, scan shift through every chain of the final netlist, and the four-state reset check of its RTL; it fails if either release fails |
+| `make signoff` | the views, then the whole sign-off of the final design beside the project's own checks on it: outline, utilization, keep-out, pins, macros, layers, Vt mix and chains, M6 and M7 track share, stack, cell count, scan shift through every chain of the final netlist, the four-state reset check of the RTL, chain balance, starts, ends and hop length, hold cells by class, spare cells, and the abstract and macro places against release 1.1's (`tests/cases/release_1_1_abstract.json`); a release target listed in `signoff/own_pending` with its figure and cause is reported and does not fail the target |
 
 The seven-layer platform is derived from the installed kit, not copied:
 `make platform`, or `FLOW_HOME=... python3 scripts/make_platform.py --out DIR`
