@@ -185,6 +185,12 @@ SIGNOFF_INPUTS = $(SRAM_VIEWS) constraints/isu.sdc signoff/isu.limits.toml $(wil
 
 signoff: build/signoff/$(RUN).pass
 
+# release 2.0 targets against release 1.1's 2,184 hold cells on scan shift paths, 3,444 hold and delay cells
+# in all, and chains at 2.5 times the hop length of the placement order
+SCAN_HOLD_CELLS_MAX = 546
+HOLD_CELLS_MAX = 1720
+SCAN_HOP_RATIO_MAX = 1.3
+
 # own checks of a final design: build folder, RTL folder; a release target that is not met yet fails unless
 # signoff/own_pending lists it with its figure and cause
 own_check = $(PYTHON) scripts/run_check.py --pending signoff/own_pending --name
@@ -198,9 +204,9 @@ own_checks = \
 		--work $(1)/scan_shift_final || status=1; \
 	$(PYTHON) scripts/reset_check.py --rtl $(2) --work $(1)/reset_check || status=1; \
 	$(own_check) check_scan_order -- $(OPENROAD_PYTHON) scripts/check_scan_order.py --odb $(1)/6_final.odb \
-		--chains $(1)/scan_chains.txt --config flow/config.mk --hop-limit $(call config_value,SCAN_HOP_RATIO_MAX) || status=1; \
+		--chains $(1)/scan_chains.txt --config flow/config.mk --hop-limit $(SCAN_HOP_RATIO_MAX) || status=1; \
 	$(own_check) check_hold_cells -- $(OPENROAD_PYTHON) scripts/check_hold_cells.py --odb $(1)/6_final.odb \
-		--scan-limit $(call config_value,SCAN_HOLD_CELLS_MAX) --total-limit $(call config_value,HOLD_CELLS_MAX) || status=1; \
+		--scan-limit $(SCAN_HOLD_CELLS_MAX) --total-limit $(HOLD_CELLS_MAX) || status=1; \
 	$(own_check) check_spares -- $(OPENROAD_PYTHON) scripts/check_spares.py --odb $(1)/6_final.odb \
 		--spares $(1)/spare_cells.txt --config flow/config.mk || status=1; \
 	$(own_check) compare_abstract -- $(OPENROAD_PYTHON) scripts/compare_abstract.py --lef $(1)/views/isu.lef \

@@ -53,12 +53,6 @@ export SCAN_HOLD_MARGIN = 5
 # spare cells, one group on each lattice point outside the macros and the keep-out
 export SPARE_PITCH = 17
 
-# release 2.0 targets against release 1.1's 2,184 hold cells on scan shift paths, 3,444 hold and delay cells
-# in all, and chains at 2.5 times the hop length of the placement order
-export SCAN_HOLD_CELLS_MAX = 546
-export HOLD_CELLS_MAX = 1720
-export SCAN_HOP_RATIO_MAX = 1.3
-
 # power grid
 export M6_TRACK_SHARE_MAX = 20
 export M7_TRACK_SHARE_MAX = 30
