@@ -20,8 +20,9 @@ RTL_INCLUDES = $(call design_field,inc)
 # DFFHQx4 has no scan twin; the platform overwrites DONT_USE_CELLS, so it goes on the command line
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# flow make in a build folder, on a list of RTL files
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# flow make in a build folder, on a list of RTL files; always one job, since two synthesis steps of the flow
+# write one memory file and fail when make -j runs them side by side
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PLATFORM_DIR=$(CURDIR)/$(PLATFORM_DIR) \
