@@ -19,6 +19,10 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source [file join [file dirname [info script]] pins.tcl]
 
+# The chip has integrated releases 1.0 and 1.1 with the pins that the pin placer gave release 1.0's logic, and
+# for release 1.1's logic it picks other places in the same spans, so every pin goes back to its released place.
+source [file join [file dirname [info script]] released_pins.tcl]
+
 # global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
