@@ -328,6 +328,44 @@ for {set round 1} {$round <= 4} {incr round} {
         break
     }
 }
+# leakage: SLVT cells with setup to spare one threshold voltage slower
+# An SLVT cell leaks about five times an LVT one, and the SLVT cells drew half of the leakage of run r20-1. The
+# candidates are taken on one timing, so the guard covers a path whose every cell is swapped, and the swaps
+# are undone if the worst setup slack falls under the repair target.
+set leakage_guard 150.0
+set candidates {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master] || [string match clk* $name] || [string match spare_* $name]} {
+        continue
+    }
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    if {![llength $outputs]} {
+        continue
+    }
+    set setup [tcl::mathfunc::min {*}[lmap pin $outputs {sta::pin_property $pin slack_max}]]
+    set target [swap_master $master 0]
+    if {$target ne "" && $setup > $leakage_guard} {
+        lappend candidates [list $name $master $target]
+    }
+}
+foreach candidate $candidates {
+    lassign $candidate name master target
+    replace_cell $name $target
+}
+set setup [sta::worst_slack -max]
+if {$setup < $setup_target} {
+    foreach candidate $candidates {
+        lassign $candidate name master target
+        replace_cell $name $master
+    }
+    utl::report [format "eco: leakage swaps of %d cells undone, worst setup %.1f ps with them" [llength $candidates] $setup]
+} else {
+    utl::report [format "eco: leakage, %d SLVT cells with over %.0f ps of setup one threshold voltage slower, worst setup %.1f ps, worst hold %.1f ps" \
+        [llength $candidates] $leakage_guard $setup [sta::worst_slack -min]]
+}
+
 global_route -end_incremental
 set swapped 0
 set swaps [open $::env(RESULTS_DIR)/6_eco_swaps.txt w]
