@@ -278,6 +278,7 @@ if {[llength $enable_loads] == 1} {
     }
 }
 
+set port_buffers {}
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
 set report [open $chain_file w]
 puts $report "chain\tposition\tinstance\tclock"
@@ -356,12 +357,10 @@ dict for {clock sequence} $sequences {
         # port buffers as the flow gives its other ports, since buffer_ports saw these ports unused or tied
         if {$port_buffer ne ""} {
             if {!$in_buffered} {
-                insert_buffer -buffer_cell $port_buffer -net [$in_net getName] -buffer_name scan_in_buffer \
-                    -location [list [expr {[$in_box xMin] / double($dbu)}] [expr {[$in_box yMin] / double($dbu)}]]
+                lappend port_buffers [list net [$in_net getName] scan_in_buffer [$in_box xMin] [$in_box yMin]]
             }
             if {$load eq $scan_out} {
-                insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$scan_out getName]] -buffer_name scan_out_buffer \
-                    -location [list [expr {[$out_box xMin] / double($dbu)}] [expr {[$out_box yMin] / double($dbu)}]]
+                lappend port_buffers [list port [$scan_out getName] scan_out_buffer [$out_box xMin] [$out_box yMin]]
             }
         }
 
@@ -374,3 +373,16 @@ dict for {clock sequence} $sequences {
 }
 close $report
 utl::report [format "scan: %.0f um of hops in all, chain order in %s" [expr {double($total_hops) / $dbu}] $chain_file]
+
+# The resizer refuses to start while nets that the database edits above changed wait for new parasitics
+# (EST-0104 in run clean-6), so the port buffers go in after a new estimate.
+estimate_parasitics -placement
+foreach entry $port_buffers {
+    lassign $entry kind name buffer x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$kind eq "net"} {
+        insert_buffer -buffer_cell $port_buffer -net $name -buffer_name $buffer -location $location
+    } else {
+        insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -buffer_name $buffer -location $location
+    }
+}

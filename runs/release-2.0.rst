@@ -1,0 +1,109 @@
+Release 2.0: chains in clock-tree order and spare cells (runs r20-1 and clean-6)
+===============================================================================
+
+Release 2.0 rebuilds release 1.1's RTL from synthesis with the project's own
+flow. The chains are stitched after the clock tree in the order of a walk of
+the tree, the scan inputs are repaired for hold apart from the functional
+endpoints, and spare cell groups stand on a 17 um lattice (Humanes-ISU
+floorplan and clocking, Scan and Spare cells). Run ``r20-1`` is the first
+build, in the main checkout's build folder at 59d8a30. Run ``clean-6`` is a
+fresh clone with an empty build folder, which ``make -j2 signoff`` built to
+the end, with the fixes that run ``r20-1`` called for.
+
+Run r20-1
+---------
+
+The place stage's first start placed 52 groups and then left every spare gate
+off the supplies, because ``global_connect`` skips a dont_touch cell::
+
+  spares: 52 groups, 624 cells, on a lattice of 17 um
+  [WARNING ODB-0383] spare_51_8 is marked do not touch and will be skipped in global connections.
+
+The warning came 572 times, once for each gate and tie cell. The spare stage
+now joins each cell's supply pins itself, and the stage was started again.
+
+The chains were stitched after the tree was built and balanced::
+
+  scan: chain 0 on clk, 1649 flops on 124 leaves, 4563 um of hops
+  scan: chain 2 on clk, 1648 flops on 155 leaves, 7379 um of hops
+  scan: chain 7 on ring_clk, 143 flops on 16 leaves, 196 um of hops
+  scan: 36508 um of hops in all, chain order in .../build/isu/scan_chains.txt
+
+The hold slack of the links ahead of any repair, by how far apart their flops
+sit in the tree (``5_cts_scan_links.rpt``, slack in ps at the worse corner,
+placement parasitics):
+
+========  =====  ===  =====  ======  =======  =======  =====
+Link      Count  <0   0-5    5-10    10-15    15-20    >=20
+========  =====  ===  =====  ======  =======  =======  =====
+leaf      10697  0    0      0       68       7864     2765
+sibling   658    0    0      21      238      201      198
+gate      215    1    1      12      72       53       76
+cross     103    8    18     28      22       11       16
+========  =====  ===  =====  ======  =======  =======  =====
+
+A sibling link joins two leaves of one driver, a gate link two leaves under
+one clock gate, and a cross link two clock gates or a gate and the free tree;
+the cross links include the seven links from each chain's free head flop. Of
+the 11,673 links, 28 were under the scan inputs' margin of 5 ps, and the
+tree stage inserted 32 hold buffers for scan inputs, against 524 for
+functional endpoints at 10 ps. Global route added 83 at 15 ps and 9 on scan
+inputs. After the last setup repair at global route one scan input read
+-0.18 ps at the fast corner. On the extracted routed design::
+
+  eco: routed design, worst setup -3.2 ps, worst hold 2.2 ps
+  eco: after the repair, worst setup 8.6 ps, worst hold 2.2 ps
+  hold swap: 0 registers swapped, worst setup 8.6 ps, worst hold 2.2 ps
+
+Sign-off passed 27 checks and failed only the goal on power::
+
+  fail power_mw: 42.287 (at most 42.28)
+  SIGNOFF FAIL isu (not signed off): 27 passed; failed: goals
+
+The power of each instance in sign-off's power folder, summed by kind, against
+release 1.1's sign-off run (the SRAMs' own lines aside, which the estimates
+replace):
+
+=====================  ==================  ==================
+Kind                   Release 1.1 (mW)    Run r20-1 (mW)
+=====================  ==================  ==================
+clock buffers          6.566 (2,117)       6.620 (1,954)
+registers              7.344 (11,681)      7.347 (11,681)
+clock gates            0.120 (97)          0.120 (97)
+combinational          5.229               5.199
+hold cells             0.130 (3,262)       0.075 (799)
+spare cells            ―                   0.059 (624)
+all instances          20.084              20.087
+=====================  ==================  ==================
+
+The 2,463 hold cells fewer saved 0.055 mW, and the spare cells cost 0.059 mW,
+most of it in the 52 spare flops' clock pins. The clock buffers drew 0.054 mW
+more with 163 cells fewer: twelve spare flops lay far from any register, and
+the tree builder gave them leaves of their own, which the balancing then
+delayed with buffers of their own (``clkbal_gate_*`` with only spare flops
+below them). Two changes followed. The spare flops are taken off the clock
+net while the tree is built and then join the free leaf whose registers lie
+nearest, like the SRAM clock pins. The ECO stage moves SLVT cells with over
+150 ps of setup to LVT, since the 9,417 SLVT cells drew 0.048 of the 0.098 mW
+of leakage, and undoes the swaps if setup falls under its target.
+
+The own checks passed, apart from two::
+
+  FAIL hop length: 36508 um against 17924 um in placement order, ratio 2.04 (limit 1.30)
+  FAIL pins: pin l2_fill_data[121] port 0 on M4: rectangle [0.0, 123.84, 0.084, 123.864], reference [0.0, 120.24, 0.084, 120.264]
+
+The pin placer orders the pins within their spans by the placement of the
+logic, and for release 1.1's logic it moved 807 of the 925 signal pins. The
+place stage now puts each pin back on its released rectangle
+(``flow/released_pins.tcl``). The hop length stands as an open target
+(below).
+
+Two faults of the build itself showed up on the way. Putting the release
+targets in the flow settings, which synthesis reads, made ``make signoff``
+start over from synthesis; the targets went to the Makefile, and the
+synthesis recipe had already removed run ``r20-1``'s synthesis files, so
+synthesis was run again on the same inputs and the views and sign-off were
+made on the stages of run ``r20-1`` with ``make -o``. In run ``clean-6``'s
+first start, ``make -j2`` let two steps of the flow's synthesis write one
+memory file side by side, and synthesis stopped with a JSON error; the flow's
+own make now always runs one job.
