@@ -328,16 +328,25 @@ for {set round 1} {$round <= 4} {incr round} {
         break
     }
 }
-# leakage: SLVT cells with setup to spare one threshold voltage slower
-# An SLVT cell leaks about five times an LVT one, and the SLVT cells drew half of the leakage of run r20-1. The
-# candidates are taken on one timing, so the guard covers a path whose every cell is swapped, and the swaps
-# are undone if the worst setup slack falls under the repair target.
-set leakage_guard 150.0
+# power: cells with setup to spare one threshold voltage slower
+# A slower threshold voltage leaks less and takes less internal energy a toggle, the registers' clock pins
+# included (SDFHx1 RVT 0.50 against LVT 0.52 at the clock's slew), and release 2.0 started 0.007 mW over its
+# power goal (run r20-1). The candidates are taken on one timing, so the guards cover a path whose every cell
+# is swapped; drivers near their slew limit stay, and the swaps are undone if setup falls under the repair
+# target.
+set power_guard 150.0
+set power_input_guard 60.0
+set near_slew [slew_drivers 60.0]
 set candidates {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_SL $master] || [string match clk* $name] || [string match spare_* $name]} {
+    if {[string match clk* $name] || [string match spare_* $name] || [string match ICG* $master]
+        || [dict exists $near_slew $name]} {
+        continue
+    }
+    set target [swap_master $master 0]
+    if {$target eq ""} {
         continue
     }
     set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
@@ -345,25 +354,52 @@ foreach inst [$block getInsts] {
         continue
     }
     set setup [tcl::mathfunc::min {*}[lmap pin $outputs {sta::pin_property $pin slack_max}]]
-    set target [swap_master $master 0]
-    if {$target ne "" && $setup > $leakage_guard} {
-        lappend candidates [list $name $master $target]
+    if {$setup <= $power_guard} {
+        continue
     }
+    if {[string match SDF* $master]} {
+        set data [sta::pin_property [get_pins $name/D] slack_max]
+        if {$data <= $power_input_guard} {
+            continue
+        }
+    }
+    lappend candidates [list $name $master $target]
 }
+set power_swaps {}
 foreach candidate $candidates {
     lassign $candidate name master target
     replace_cell $name $target
+    dict set power_swaps $name $master
+}
+
+# A path with many swapped cells, or a register whose leaf now arrives later, can still fall under the target,
+# so every swapped cell on such a path, its registers included, goes back.
+for {set round 1} {$round <= 6 && [sta::worst_slack -max] < $setup_target} {incr round} {
+    set names {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_target] {
+        foreach pin [[$end path] pins] {
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin ne "NULL" && [dict exists $power_swaps [[$db_pin getInst] getName]]} {
+                lappend names [[$db_pin getInst] getName]
+            }
+        }
+    }
+    foreach name [lsort -unique $names] {
+        replace_cell $name [dict get $power_swaps $name]
+        dict unset power_swaps $name
+    }
+    utl::report [format "eco: power round %d, %d cells back, worst setup %.1f ps" $round [llength [lsort -unique $names]] \
+        [sta::worst_slack -max]]
 }
 set setup [sta::worst_slack -max]
 if {$setup < $setup_target} {
-    foreach candidate $candidates {
-        lassign $candidate name master target
+    dict for {name master} $power_swaps {
         replace_cell $name $master
     }
-    utl::report [format "eco: leakage swaps of %d cells undone, worst setup %.1f ps with them" [llength $candidates] $setup]
+    utl::report [format "eco: power swaps of %d cells undone, worst setup %.1f ps with them" [dict size $power_swaps] $setup]
 } else {
-    utl::report [format "eco: leakage, %d SLVT cells with over %.0f ps of setup one threshold voltage slower, worst setup %.1f ps, worst hold %.1f ps" \
-        [llength $candidates] $leakage_guard $setup [sta::worst_slack -min]]
+    utl::report [format "eco: power, %d of %d cells with over %.0f ps of setup one threshold voltage slower, worst setup %.1f ps, worst hold %.1f ps" \
+        [dict size $power_swaps] [llength $candidates] $power_guard $setup [sta::worst_slack -min]]
 }
 
 global_route -end_incremental
