@@ -669,8 +669,60 @@ its build.
   the two ``isu.lef`` in run ``clean-5``), and sign-off's frozen check found
   no change of ports, pins, pin order or outline.
 
-Not run
--------
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function rebuilt from the RTL by the flow, with
+the scan chains stitched in the order of the clock tree, spare cells for
+metal-only changes, hold repair that treats the scan inputs apart, and power
+recovery by threshold voltage (Humanes-ISU floorplan and clocking, Scan and
+Spare cells). Its figures come from run ``clean-6``, a fresh clone built by
+``make -j2 signoff`` (run record Release 2.0), and its views are written by
+``make views`` into ``build/isu/views`` under the same names as before.
+
+* Ports, pin shapes, pin order, outline, keep-out and macro places are those
+  of releases 1.0 and 1.1. The place stage puts each signal pin back on its
+  released rectangle, and ``scripts/compare_abstract.py`` compares the
+  abstract and the macro places with the digest of release 1.1's abstract
+  (``tests/cases/release_1_1_abstract.json``) in ``make signoff``. TBD-LEF
+* Every cell was placed and every net routed anew, so the chip takes the new
+  netlist, SPEF and timing models of the whole block. TBD-ARRIVALS
+* TBD-PORTS
+* TBD-POWER
+* Chains 0 and 1 hold 1,649 flops, chains 2 to 6 1,648 and chain 7 143, so a
+  full shift takes 1,649 cycles (release 1.1: 1,672). The chains are in a
+  new order, so test patterns for release 1.1 do not apply; the chain file
+  ``build/isu/scan_chains.txt`` gives each chain's flops in shift order.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 52 groups of spare cells on a 17 um lattice, each
+with two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1, a
+BUFx2, an SDFHx1 and the TIELOx1 that ties their inputs low. Their places are
+given in Humanes-ISU floorplan and clocking, Spare cells. Every spare output
+is open. A metal-only change to the block uses them as follows:
+
+* The base layers stay as they are. Only the wires and vias change, from M1
+  up, so a spare input is freed by cutting its wire to the group's tie net
+  and joined to the new driver, and its output is wired to the loads that
+  the change gives it. A group offers two inverters, four two-input gates,
+  two complex gates, a parity gate, a buffer and a register within 3 um of
+  each other. The groups stand 17 um apart in the south, the north strip and
+  the east, and the logic in the channels between the macro columns lies up
+  to about 50 um from one.
+* The spare flop is clocked by the leaf of the free clock tree nearest to it,
+  so its clock arrives with its neighbours' registers. Its D, SI and SE are
+  tied low and it is in no scan chain: a change that uses it joins D to its
+  new logic, and SE to ``scan_en`` and SI to a chain neighbour if it is to
+  be scanned.
+* The block's own flow makes such a change on the final database with
+  ``global_route -start_incremental``, the new connections, the removal of the
+  touched nets' wires and ``detailed_route``, and sign-off's frozen check with
+  ``keep = ["base_layers"]`` shows that no cell moved and no base layer
+  changed. The block's timing model, SPEF and abstract are written again
+  after the change.
+
 
 * Hold at sign-off has 1.5 ps of margin at the fast corner in release 1.0
   and 2.5 ps in release 1.1, each on a write-data pin of the pipe 1 staging

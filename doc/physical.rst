@@ -549,8 +549,32 @@ spare flops far from any register got leaves and balancing buffers of their
 own, which drew 0.05 mW (run ``r20-1``). Its D, SI and SE are tied low and it
 is in no scan chain, since it holds nothing. The tree builder stops at a
 dont_touch flop, so the spare flops are not held that way.
-``build/isu/spare_cells.txt`` lists every spare cell with its group, lattice
-point and place. The groups of release 2.0 are listed in its run record.
+The lattice has 99 points, and 52 of them hold a group (``spare_0`` to
+``spare_51``). The table gives each group's number at its lattice point,
+x and y in um from the die's origin (run ``clean-6``); a dash marks a point
+over a macro with its halo, or in the keep-out. The group's cells stand in the
+two rows nearest the point, from the point eastward.
+
+=======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+y        x 9.6  26.6   43.6   60.6   77.6   94.6   111.6  128.6  145.6  162.6  179.6
+=======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+145.6    42     43     44     45     46     47     48     49     50     51     ―
+128.6    ―      ―      ―      ―      ―      ―      ―      ―      ―      ―      41
+111.6    ―      ―      ―      ―      ―      ―      ―      ―      ―      39     40
+94.6     ―      ―      ―      ―      ―      ―      ―      ―      ―      37     38
+77.6     ―      ―      ―      ―      ―      ―      ―      ―      ―      35     36
+60.6     ―      ―      ―      ―      ―      ―      ―      ―      ―      33     34
+43.6     22     23     24     25     26     27     28     29     30     31     32
+26.6     11     12     13     14     15     16     17     18     19     20     21
+9.6      0      1      2      3      4      5      6      7      8      9      10
+=======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The macro columns cover the middle band from y 60 to 130 um west of x 150,
+and the channels between them are narrower than a group's reach, so the
+stager and cache logic in those channels lies up to about 50 um from the
+nearest group. ``build/isu/spare_cells.txt`` lists every spare cell with its
+group, lattice point and place, and ``scripts/check_spares.py`` holds the
+final database to it.
 
 Implementation flow
 -------------------

@@ -337,12 +337,33 @@ for {set round 1} {$round <= 4} {incr round} {
 set power_guard 150.0
 set power_input_guard 60.0
 set near_slew [slew_drivers 60.0]
+
+# the clock network stays as built and balanced: every buffer and gate from the clock ports to the registers
+set clock_cells {}
+set pending [lmap port {clk ring_clk} {[$block findBTerm $port] getNet}]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {![$load isInputSignal] || [dict exists $clock_cells [$inst getName]]
+            || !([string match BUF* $master] || [string match INV* $master] || [string match ICG* $master])} {
+            continue
+        }
+        dict set clock_cells [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+
 set candidates {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[string match clk* $name] || [string match spare_* $name] || [string match ICG* $master]
-        || [dict exists $near_slew $name]} {
+    if {[dict exists $clock_cells $name] || [string match spare_* $name] || [dict exists $near_slew $name]} {
         continue
     }
     set target [swap_master $master 0]
@@ -372,15 +393,37 @@ foreach candidate $candidates {
     dict set power_swaps $name $master
 }
 
-# A path with many swapped cells, or a register whose leaf now arrives later, can still fall under the target,
-# so every swapped cell on such a path, its registers included, goes back.
+# A path with many swapped cells can still fall under the target, and so can one whose nets now carry the
+# input pins of swapped cells or whose registers share a leaf with swapped registers, which then arrives
+# later (run clean-6: -14.9 ps with no swapped cell on the path). Every such swapped cell goes back.
+proc power_neighbours {iterm swaps} {
+    set names {}
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach load [$net getITerms] {
+        set name [[$load getInst] getName]
+        if {[dict exists $swaps $name]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
 for {set round 1} {$round <= 6 && [sta::worst_slack -max] < $setup_target} {incr round} {
     set names {}
     foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_target] {
         foreach pin [[$end path] pins] {
             set db_pin [sta::sta_to_db_pin $pin]
-            if {$db_pin ne "NULL" && [dict exists $power_swaps [[$db_pin getInst] getName]]} {
-                lappend names [[$db_pin getInst] getName]
+            if {$db_pin eq "NULL"} {
+                continue
+            }
+            set inst [$db_pin getInst]
+            lappend names {*}[power_neighbours $db_pin $power_swaps]
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin ne "NULL"} {
+                lappend names {*}[power_neighbours $clock_pin $power_swaps]
             }
         }
     }

@@ -2,8 +2,8 @@ Release 2.0: chains in clock-tree order and spare cells (runs r20-1 and clean-6)
 ===============================================================================
 
 Release 2.0 rebuilds release 1.1's RTL from synthesis with the project's own
-flow. The chains are stitched after the clock tree in the order of a walk of
-the tree, the scan inputs are repaired for hold apart from the functional
+flow. The pins are put back on their released places, the chains are
+stitched after the clock tree in the order of a walk of the tree, the scan inputs are repaired for hold apart from the functional
 endpoints, and spare cell groups stand on a 17 um lattice (Humanes-ISU
 floorplan and clocking, Scan and Spare cells). Run ``r20-1`` is the first
 build, in the main checkout's build folder at 59d8a30. Run ``clean-6`` is a
@@ -107,3 +107,56 @@ made on the stages of run ``r20-1`` with ``make -o``. In run ``clean-6``'s
 first start, ``make -j2`` let two steps of the flow's synthesis write one
 memory file side by side, and synthesis stopped with a JSON error; the flow's
 own make now always runs one job.
+
+Run clean-6
+-----------
+
+Run ``clean-6`` took three starts. The first stopped in synthesis under
+``make -j2`` (above). The second, at 28888df, stopped at the clock tree
+stage::
+
+  clock balance: 126 buffers
+  [ERROR EST-0104] inconsistent parasitics state
+  Error: cts.tcl, 159 EST-0104
+
+The resizer refuses to start while nets changed by database edits wait for
+new parasitics. The stitching changes the SI nets by database edits and then
+inserted the scan port buffers with the resizer. In run ``r20-1`` the
+estimator was not listening to those edits; on the database with the pins
+put back by database edits it was. The same stage from run ``r20-1``'s
+placement passed, and run ``r20-1``'s stage on run ``clean-6``'s placement
+stopped the same way, so the pins, not the spare flops' new clock pins, set
+it off. The port buffers now go in after a new estimate, and the stage then
+passed on run ``clean-6``'s placement (1,049 hold buffers at the tree stage
+against 557 in run ``r20-1``, since the released pins lie elsewhere than the
+pin placer's).
+
+The power recovery of the ECO stage was tried on run ``r20-1``'s routed
+design before the third start::
+
+  eco: power round 1, 8 cells back, worst setup 9.1 ps
+  eco: power, 16025 of 16033 cells with over 150 ps of setup one threshold voltage slower, worst setup 9.1 ps, worst hold 2.1 ps
+
+A first version that took all the candidates at once and undid them all if
+setup fell under 5 ps undid them (worst setup 0.5 ps with them), so the swapped
+cells of each path under the target go back instead. With the 16,060 swaps
+made on run ``r20-1``'s final database, sign-off's power check alone read
+41.918 mW against 42.287 mW without them (``signoff run --only power``).
+
+Own checks on bad inputs
+------------------------
+
+Each new check was run on release 1.1's final database, with a spare file and
+an abstract digest written to fail (``tests/cases``)::
+
+  FAIL balance clk: chains of 1670, 1672, 1639, 1639, 1639, 1640, 1639 flops, at most one apart
+  FAIL hop length: 47431 um against 18027 um in placement order, ratio 2.63 (limit 1.30)
+  FAIL scan shift: 2184 hold cells, at most 546
+  FAIL total: 3341 hold cells counted by class (3262 distinct), at most 1720
+  FAIL placement: 25 found, first ['spare_0_0 missing', 'spare_0_1 missing', 'spare_0_2 missing', 'spare_0_3 missing']
+  FAIL pins: pin branch0_pc[0] port 0 on M4: rectangle [191.994, 83.952, 192.078, 83.976], reference [191.994, 84.096, 192.078, 84.12]
+
+``scripts/run_check.py`` failed a check whose failures were not listed in
+``signoff/own_pending`` (``scan_shift failed and is not listed as open``), and
+one whose listed rows did not fail (``total is listed as open but did not
+fail``).
