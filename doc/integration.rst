@@ -711,8 +711,8 @@ is open. A metal-only change to the block uses them as follows:
   each other. The groups stand 17 um apart in the south, the north strip and
   the east, and the logic in the channels between the macro columns lies up
   to about 50 um from one.
-* The spare flop is clocked by the leaf of the free clock tree nearest to it,
-  so its clock arrives with its neighbours' registers. Its D, SI and SE are
+* The spare flop is on a leaf of the clock tree among its neighbouring
+  registers, so its clock arrives with theirs. Its D, SI and SE are
   tied low and it is in no scan chain: a change that uses it joins D to its
   new logic, and SE to ``scan_en`` and SI to a chain neighbour if it is to
   be scanned.

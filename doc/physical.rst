@@ -541,14 +541,16 @@ TIELOx1    1      ties every input of the group low
 The cells are placed FIRM, so legalization, repair and the clock tree
 leave them where they are, and the gates, the tie cell and its net are
 dont_touch. Every input is on the group's tie net, every output is open.
-The spare flop is on the clock tree. Its clock pin is taken off the ``clk``
-net while the tree is built, and then joins the leaf of the free tree whose
-registers lie nearest, so its clock arrives with theirs and a metal-only
-change can use it as it stands. As sinks of the tree builder, the twelve
-spare flops far from any register got leaves and balancing buffers of their
-own, which drew 0.05 mW (run ``r20-1``). Its D, SI and SE are tied low and it
-is in no scan chain, since it holds nothing. The tree builder stops at a
-dont_touch flop, so the spare flops are not held that way.
+The spare flop is on the clock tree. Its CLK joins the ``clk`` net at
+placement, so the tree builder clusters it with the registers nearest to it
+and balances its leaf like theirs, and a metal-only change can use it as it
+stands. Its D, SI and SE are tied low and it is in no scan chain, since it
+holds nothing. The tree builder stops at a dont_touch flop, so the spare
+flops are not held that way. Twelve spare flops lie far from any register and
+got leaves of their own, which drew about 0.05 mW (run ``r20-1``). Joining
+them instead to the nearest free leaf after the tree was built left wires of
+up to 67 um on those leaves and 64 ps of slew at a spare flop's clock pin,
+over the 60 ps limit (run ``clean-6``).
 The lattice has 99 points, and 52 of them hold a group (``spare_0`` to
 ``spare_51``). The table gives each group's number at its lattice point,
 x and y in um from the die's origin (run ``clean-6``); a dash marks a point

@@ -24,19 +24,6 @@ foreach inst [$block getInsts] {
 }
 utl::report "cts: [llength $sram_clock_pins] SRAM clock pins taken off their nets"
 
-# spare flops off the clock net too
-# As sinks of the tree builder, the twelve spare flops far from any register got leaves and balancing buffers of
-# their own, which took 0.05 mW. Each joins the leaf nearest to it once the tree is built.
-set spare_clock_pins {}
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
-        set iterm [$inst findITerm CLK]
-        lappend spare_clock_pins [list $iterm [$iterm getNet]]
-        $iterm disconnect
-    }
-}
-utl::report "cts: [llength $spare_clock_pins] spare flop clock pins taken off their nets"
-
 # clock tree for clk and ring_clk
 # the builder clusters clock gates as macro sinks, and its default of 168 um left their arrivals 70 ps apart
 # Register clusters of 40 um left leaf stages of 22 to 58 ps and 124 ps of register skew at the slow corner;
@@ -53,7 +40,7 @@ clock_tree_synthesis \
 
 # leaf nets of each tree and the centre of their registers
 set leaves {}
-foreach root [lsort -unique [lmap pin [concat $sram_clock_pins $spare_clock_pins] {lindex $pin 1}]] {
+foreach root [lsort -unique [lmap pin $sram_clock_pins {lindex $pin 1}]] {
     set pending [list $root]
     while {[llength $pending]} {
         set pending [lassign $pending net]
@@ -116,29 +103,6 @@ foreach pin $sram_clock_pins {
         -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
     utl::report [format "cts: %s/%s beside %s, registers %.1f um away" $sram [[$iterm getMTerm] getName] \
         [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
-}
-
-# spare flops on the leaf whose registers lie nearest
-foreach pin $spare_clock_pins {
-    lassign $pin iterm root
-    set box [[$iterm getInst] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {![dict exists $leaves $root]} {
-        utl::error FLW 151 "cts: [[$iterm getInst] getName] was on [$root getName], which holds no leaf"
-    }
-    set best ""
-    foreach leaf [dict get $leaves $root] {
-        lassign $leaf net x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    $iterm connect $best
-    utl::report [format "cts: %s on %s, registers %.1f um away" [[$iterm getInst] getName] [$best getName] \
-        [ord::dbu_to_microns $best_distance]]
 }
 
 # constraints on the built tree, port delays from the mean arrival
