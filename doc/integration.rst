@@ -377,15 +377,16 @@ easier at the slower clock and hold does not depend on the period.
    * - 0 to 6
      - ``clk``
      - ``scan_in[k]`` to ``scan_out[k]``, north edge
-     - 1,639 each (chains 0 to 5), 1,638 (chain 6)
+     - release 2.0: 1,649 (chains 0 and 1), 1,648 (chains 2 to 6)
    * - 7
      - ``ring_clk``
      - ``scan_in[7]`` to ``scan_out[7]``, north edge
      - 143
 
 No chain mixes clocks, so none needs a lockup latch. The eight chains of run
-``clean-3`` hold all 11,615 scan flops, and a pattern shifted through
-every one of them in the simulation of the final netlist. The chains exist in
+``clean-7`` (release 2.0) hold all 11,681 scan flops, the spare flops aside,
+and a pattern shifted through every one of them in the simulation of the
+final netlist. The chains exist in
 the netlist view only, and the RTL ties ``scan_out`` low.
 
 Power

@@ -459,7 +459,8 @@ buffers, the output skid registers and the counters.
 Scan flops replace every flop after synthesis, in eight chains: chains 0 to
 6 on ``clk`` and chain 7 on ``ring_clk``. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. No chain mixes clocks or ends on a synchronizer's first
-stage. In the RTL ``scan_out`` is tied low.
+stage. In the RTL ``scan_out`` is tied low. The spare flops that the layout
+adds for metal-only changes hold nothing and are in no chain.
 
 Release 1.1
 -----------

@@ -222,6 +222,9 @@ proc clock_sinks {buffer} {
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
                 continue
@@ -267,7 +270,13 @@ foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_p
 if {[info exists skew_paths]} {
     foreach skew_path $skew_paths {
         lassign $skew_path end_name start_name
-        set end_pin [get_pins $end_name]
+
+        # a port or macro pin as endpoint has no register clock to move (run clean-7 stopped on one)
+        set end_pin [get_pins -quiet $end_name]
+        if {$end_pin eq "" || [sta::sta_to_db_pin $end_pin] eq "NULL"} {
+            utl::report "eco: $end_name is no register pin, no clock buffer to swap"
+            continue
+        }
         set end_inst [[sta::sta_to_db_pin $end_pin] getInst]
         set candidates {}
         foreach iterm [$end_inst getITerms] {

@@ -61,8 +61,11 @@ foreach entry $ends {
     }
     replace_cell $name $target
     dict set swaps $name $target
-    utl::report [format "hold swap: %s from %s to %s for %s, hold now %.1f ps" $name $master $target $end_name \
-        [sta::pin_property [get_pins $end_name] slack_min]]
+
+    # an output port as endpoint has no pin of a cell to read the slack from
+    set end_pin [get_pins -quiet $end_name]
+    set slack [expr {$end_pin eq "" ? "at the port" : [format "%.1f ps" [sta::pin_property $end_pin slack_min]]}]
+    utl::report "hold swap: $name from $master to $target for $end_name, hold now $slack"
 }
 
 set handle [open $::env(RESULTS_DIR)/6_hold_swaps.txt w]

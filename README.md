@@ -40,7 +40,49 @@ their reasons in runs/release-2.0.rst.
 
 ## Closed and open
 
-TBD-CLOSED
+Closed, each with its run record:
+
+* Sign-off of release 1.0 (run `clean-3`) and of release 1.1 (run `clean-5`),
+  each from a clean checkout, with their release runs (runs/clean-3.rst,
+  runs/eco1.rst).
+* Release 2.0's scan chains, stitched after the clock tree in the order of a
+  walk of the tree: the seven `clk` chains within one flop of each other,
+  TBD-HOLDSCAN hold cells on scan shift paths against 2,184, every chain
+  starting on a free flop and none ending on a synchronizer's first stage
+  (runs/release-2.0.rst).
+* Release 2.0's spare cells: 52 groups of 12 cells on a 17 um lattice,
+  0.93% of the logic cells, clocked spare flops, each input tied and each
+  output open, unmoved since placement.
+* Release 2.0 keeps the pins, outline, keep-out and macro places of releases
+  1.0 and 1.1, compared with the digest of release 1.1's abstract.
+
+Open:
+
+* The chains' hop length is TBD-HOP times that of the chains ordered by
+  placement alone, against a target of 1.3 (`signoff/own_pending`). The
+  clock-tree order keeps each clock gate's flops together, and placement
+  interleaves the flops of different gates, so the links within one leaf take
+  most of the length. Ordering each gate's flops by placement instead gave
+  2.14 times, and the placement order leaves 4,849 of its 6,349 links
+  between clock gates under 5 ps of hold (runs/release-2.0.rst).
+* The logic in the channels between the macro columns lies up to about 50 um
+  from a spare group, since no lattice point falls in those channels.
+* Twelve spare flops lie far from any register and have leaves of their own.
+* Weaknesses of the tests: the workload run has no back-pressure, so its stall
+  counts are 0 (the stall and random runs make real stalls); across the ring
+  the bench knows the clear's edge and a read during a stall only as a range;
+  the third woken pipe 0 warp of four simultaneous returns takes 7 cycles;
+  the bench's beat-gap sweep depends on the launch-to-lookup delay; "at most
+  once" is checked as "no later effect"; the flow's STA leaves registers
+  behind clock gates untimed in mode `shift`, where only sign-off times them;
+  the RTL bench runs from a start of zeros only, so power-on behaviour is
+  exercised by the gate-level runs alone.
+* TBD-HOLDMARGIN
+
+What the figures rest on: DRC on 68 of the die's 340 windows, LVS traced to
+the cell pins with the SRAMs as their LEF pins, typical-only SRAM timing views
+used at both corners with a 10% derate, and the specification's SRAM power
+estimates.
 
 ## Building
 
