@@ -129,7 +129,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_eco.odb $(STAMPS)/FINAL.sha
 VIEWS_INPUTS = flow/open.tcl flow/views.tcl scripts/check_lef.py scripts/readback.tcl scripts/readback_compare.py \
 	tests/cases/isu_top.v tests/cases/isu_top.sdc constraints/isu.sdc
 
-views: $(BUILD)/views/isu.lef
+views: $(BUILD)/views/isu.lef $(BUILD)/readback/compare.pass
 
 # recipe of the views: build folder, flow make
 define views_recipe
@@ -147,14 +147,20 @@ define views_recipe
 	cp $(1)/6_final.v $(1)/views/isu.v
 	cp $(1)/6_final.spef $(1)/views/isu.spef
 	cp scripts/make_platform.py $(1)/views/make_platform.py
-	status=0; \
-	$(OPENROAD_PYTHON) scripts/check_lef.py --odb $(1)/6_final.odb --lef $(1)/views/isu.lef || status=1; \
-	for corner in slow fast; do \
-		$(PYTHON) scripts/readback_compare.py --flat $(1)/readback/flat_$$corner.txt \
-			--model $(1)/readback/model_$$corner.txt | tee $(1)/readback/compare_$$corner.txt || status=1; \
-	done; \
-	exit $$status
+	$(OPENROAD_PYTHON) scripts/check_lef.py --odb $(1)/6_final.odb --lef $(1)/views/isu.lef
 endef
+
+# the models read back under a top level against the flat block; a miss fails make views but keeps the
+# views, which sign-off's own checks read (run clean-7 lost its abstract to a 0.6 ps miss here)
+$(BUILD)/readback/compare.pass: $(BUILD)/views/isu.lef scripts/readback_compare.py
+	rm -f $@
+	status=0; \
+	for corner in slow fast; do \
+		$(PYTHON) scripts/readback_compare.py --flat $(BUILD)/readback/flat_$$corner.txt \
+			--model $(BUILD)/readback/model_$$corner.txt | tee $(BUILD)/readback/compare_$$corner.txt || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then touch $@; fi; \
+	exit $$status
 
 $(BUILD)/views/isu.lef: $(BUILD)/6_final.gds $(VIEWS_INPUTS)
 	$(call views_recipe,$(BUILD),$(ORFS))

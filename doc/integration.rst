@@ -685,11 +685,67 @@ Spare cells). Its figures come from run ``clean-6``, a fresh clone built by
   of releases 1.0 and 1.1. The place stage puts each signal pin back on its
   released rectangle, and ``scripts/compare_abstract.py`` compares the
   abstract and the macro places with the digest of release 1.1's abstract
-  (``tests/cases/release_1_1_abstract.json``) in ``make signoff``. TBD-LEF
+  (``tests/cases/release_1_1_abstract.json``) in ``make signoff``. The
+  abstract LEF of run ``clean-7`` is byte for byte release 1.1's (``cmp`` of
+  the two ``isu.lef``), and the 925 signal pins, the 15 macros, the die and
+  the core match the digest.
 * Every cell was placed and every net routed anew, so the chip takes the new
-  netlist, SPEF and timing models of the whole block. TBD-ARRIVALS
-* TBD-PORTS
-* TBD-POWER
+  netlist, SPEF and timing models of the whole block. The clock arrivals that
+  the port budgets count from (``isu_<corner>_arrival.tcl``), early and late,
+  in ps:
+
+  ========  ======  =============  =============
+  Clock     Corner  Release 1.1    Release 2.0
+  ========  ======  =============  =============
+  clk       slow    319.9, 367.0   319.4, 375.0
+  clk       fast    197.2, 225.6   197.9, 229.7
+  ring_clk  slow    56.7, 68.2     70.6, 82.6
+  ring_clk  fast    34.9, 41.3     43.1, 50.1
+  ========  ======  =============  =============
+
+  The ``ring_clk`` arrivals moved 8 to 14 ps later, so a chip that fixed the
+  ring ports' budgets from release 1.1's arrivals takes the new file.
+* The flat block's slack at its ports against the budgets
+  (``build/isu/readback/flat_<corner>.txt``) stays positive everywhere. These
+  groups fell under 30 ps or by more than 40 ps:
+
+  ======  ======  =====  ======  ====================
+  Group   Port    Check  Corner  Release 1.1 to 2.0
+  ======  ======  =====  ======  ====================
+  scan    input   hold   fast    17.9 to 2.4 ps
+  scan    input   hold   slow    49.8 to 12.8 ps
+  pipe0   input   hold   fast    26.7 to 16.6 ps
+  pipe1   input   setup  slow    53.9 to 25.4 ps
+  branch  input   setup  slow    125.9 to 68.1 ps
+  retire  input   setup  slow    248.4 to 182.5 ps
+  pipe0   output  setup  slow    188.6 to 135.5 ps
+  scan    output  setup  slow    368.3 to 250.0 ps
+  ======  ======  =====  ======  ====================
+
+  Each chain now starts on a free flop far from its scan input, which leaves
+  the scan inputs with 2.4 ps of hold at the fast corner. A chip that drives
+  ``scan_in`` with less than release 1.1's hold margin must time it again.
+  Release 2.0's models read back within +10.6 and -1.4 ps (slow) and +2.6 and
+  -2.7 ps (fast) of the flat block. The +10.6 ps at the launch inputs' hold is
+  over the bound of +10 ps, so a chip keeps 11 ps of hold margin there against
+  the model or times the block flat.
+* Power on the workload run, mode ``func``, typical corner, with
+  sign-off's split, in mW (estimates):
+
+  ======================  ===========  ===========
+  Item                    Release 1.1  Release 2.0
+  ======================  ===========  ===========
+  clock network           6.914        6.675
+  registers               7.344        7.149
+  combinational logic     5.132        5.071
+  SRAMs                   22.893       22.882
+  leakage, in the above   0.105        0.053
+  total                   42.284       41.778
+  ======================  ===========  ===========
+
+  The 16,183 cells that the ECO stage moved to a slower threshold voltage
+  and about 1,800 fewer hold and delay cells make the difference. Static IR drop is 1.27%
+  on VDD and 1.22% on VSS (release 1.1: 1.49% and 1.40%).
 * Chains 0 and 1 hold 1,649 flops, chains 2 to 6 1,648 and chain 7 143, so a
   full shift takes 1,649 cycles (release 1.1: 1,672). The chains are in a
   new order, so test patterns for release 1.1 do not apply; the chain file

@@ -601,8 +601,9 @@ route       global route, design repair with a 20% slew margin, setup
             fill, detailed route
 eco         OpenRCX extraction, setup, hold and slew repair by swaps of
             threshold voltage at one size, clock buffers included for hold
-            misses that no data cell can mend, SLVT cells with over
-            150 ps of setup to LVT for leakage, then a launching register
+            misses that no data cell can mend, power recovery (every cell
+            off the clock network with over 150 ps of setup one threshold
+            voltage slower), then a launching register
             one threshold voltage slower for each endpoint still under
             2 ps of hold, all made on the routed database by
             ``scripts/apply_swaps.py``

@@ -21,7 +21,7 @@ eco1-dev  424d148  ECO route, not converged  ―                    ―         
 clean-5   7d00350  ECO to GDS, sign-off      +12.6 (extracted)    0         +2.5 (fast)      0         0                  9,349
 r20-1     59d8a30  GDS, whole sign-off       +8.6 (extracted)     0         +2.2 (fast)      0         0                  9,114
 clean-6   98a481d  GDS, whole sign-off       +9.5 (eco stage)     0         +3.6 (eco stage) 0         0                  ―
-TBD-ROW
+clean-7   812289a  GDS, whole sign-off       +11.2 (extracted)    0         +2.4 (fast)      0         0                  9,210
 ========  =======  ========================  ===================  ========  ===============  ========  =================  ===============
 
 Records: ``sizing.rst`` (warps against cell count), ``place-1.rst`` (first
