@@ -258,7 +258,12 @@ stands in ``signoff/own_pending``::
   ok   vt: SLVT 4.8%, LVT 8.8%, RVT 86.4% of 62742 instances (SLVT at most 25%)
   8 passed, 0 failed
 
-The abstract LEF is byte for byte release 1.1's. TBD-RELEASERUN
+The abstract LEF is byte for byte release 1.1's. With ``runs/signoff.csv``
+committed as release 2.0's record at e6a54b7 and pulled into the clone, the
+release run on the same build gave::
+
+  PASS  record       30 of 30 items passed, 0 s
+  SIGNOFF PASS isu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Release 2.0 against release 1.1
 -------------------------------

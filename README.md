@@ -74,7 +74,7 @@ folder, by the command given.
 |---|---|---|---|
 | 1.0 | 14c738e (stages at 38ba395) | `make signoff`, then `signoff run signoff/isu.toml --release` | SIGNOFF PASS, release run on run clean-3's build (runs/clean-3.rst); rebuilt in runs clean-4 and clean-5 with the same figures |
 | 1.1 | 914b969 (stages at 7d00350) | `make signoff` (release 1.0, then the ECO in `build/eco1`), then `signoff run signoff/isu_eco1.toml --release` | SIGNOFF PASS in run clean-5 and its release run, 30 checks passed with the record compared (runs/eco1.rst) |
-| 2.0 | e6a54b7 (stages at 812289a, ECO stage on at f1ef6f0) | `make -j2 signoff`, then `signoff run signoff/isu.toml --release` | SIGNOFF PASS in run clean-7, 28 checks passed; TBD-RELEASERUN |
+| 2.0 | e6a54b7 (stages at 812289a, ECO stage on at f1ef6f0) | `make -j2 signoff`, then `signoff run signoff/isu.toml --release` | SIGNOFF PASS in run clean-7, 28 checks passed; `signoff run signoff/isu.toml --release` on that build at e6a54b7 gave SIGNOFF PASS, 29 checks passed with the record compared (30 of 30 figures) (runs/release-2.0.rst) |
 
 Release 1.1 was made as an ECO on release 1.0's final database, with its RTL
 and testbench changes as patches; at release 2.0 those changes are part of
