@@ -1,13 +1,15 @@
-Release 2.0: chains in clock-tree order and spare cells (runs r20-1 and clean-6)
-===============================================================================
+Release 2.0: chains in clock-tree order and spare cells (runs r20-1, clean-6 and clean-7)
+========================================================================================
 
 Release 2.0 rebuilds release 1.1's RTL from synthesis with the project's own
 flow. The pins are put back on their released places, the chains are
-stitched after the clock tree in the order of a walk of the tree, the scan inputs are repaired for hold apart from the functional
-endpoints, and spare cell groups stand on a 17 um lattice (Humanes-ISU
+stitched after the clock tree in the order of a walk of the tree, the scan
+inputs are repaired for hold apart from the functional endpoints, spare cell
+groups stand on a 17 um lattice, and the ECO stage recovers power by
+threshold voltage (Humanes-ISU
 floorplan and clocking, Scan and Spare cells). Run ``r20-1`` is the first
 build, in the main checkout's build folder at 59d8a30. Run ``clean-6`` is a
-fresh clone with an empty build folder, started three times as its faults
+fresh clone with an empty build folder, started five times as its faults
 showed up, and run ``clean-7`` is the fresh clone at 812289a with every fix,
 whose build is release 2.0.
 
@@ -45,7 +47,7 @@ cross     103    8    18     28      22       11       16
 
 A sibling link joins two leaves of one driver, a gate link two leaves under
 one clock gate, and a cross link two clock gates or a gate and the free tree;
-the cross links include the seven links from each chain's free head flop. Of
+the cross links include the link from each chain's free head flop. Of
 the 11,673 links, 28 were under the scan inputs' margin of 5 ps, and the
 tree stage inserted 32 hold buffers for scan inputs, against 524 for
 functional endpoints at 10 ps. Global route added 83 at 15 ps and 9 on scan
@@ -82,11 +84,13 @@ most of it in the 52 spare flops' clock pins. The clock buffers drew 0.054 mW
 more with 163 cells fewer: twelve spare flops lay far from any register, and
 the tree builder gave them leaves of their own, which the balancing then
 delayed with buffers of their own (``clkbal_gate_*`` with only spare flops
-below them). Two changes followed. The spare flops are taken off the clock
-net while the tree is built and then join the free leaf whose registers lie
-nearest, like the SRAM clock pins. The ECO stage moves SLVT cells with over
-150 ps of setup to LVT, since the 9,417 SLVT cells drew 0.048 of the 0.098 mW
-of leakage, and undoes the swaps if setup falls under its target.
+below them). Two changes followed, both changed again later (below). The
+spare flops were taken off the clock net while the tree was built and then
+joined the free leaf whose registers lie nearest, like the SRAM clock pins.
+The ECO stage moved SLVT cells with over 150 ps of setup to LVT, since the
+9,417 SLVT cells drew 0.048 of the 0.098 mW of leakage, and undid the swaps if
+setup fell under its target; this became the power recovery of every cell
+with setup to spare.
 
 The own checks passed, apart from two::
 
@@ -112,9 +116,10 @@ own make now always runs one job.
 Run clean-6
 -----------
 
-Run ``clean-6`` took three starts. The first stopped in synthesis under
-``make -j2`` (above). The second, at 28888df, stopped at the clock tree
-stage::
+Run ``clean-6`` took five starts. The first, at ea5d40a, stopped in
+synthesis under ``make -j2`` (above). The second, at 7731955, was stopped
+once run ``r20-1`` had shown the pins moved. The third, at 28888df,
+stopped at the clock tree stage::
 
   clock balance: 126 buffers
   [ERROR EST-0104] inconsistent parasitics state
@@ -132,8 +137,8 @@ passed on run ``clean-6``'s placement (1,049 hold buffers at the tree stage
 against 557 in run ``r20-1``, since the released pins lie elsewhere than the
 pin placer's).
 
-The power recovery of the ECO stage was tried on run ``r20-1``'s routed
-design before the third start::
+The fourth start, at 98a481d, was stopped once the power
+recovery of the ECO stage had been tried on run ``r20-1``'s routed design::
 
   eco: power round 1, 8 cells back, worst setup 9.1 ps
   eco: power, 16025 of 16033 cells with over 150 ps of setup one threshold voltage slower, worst setup 9.1 ps, worst hold 2.1 ps
@@ -144,7 +149,7 @@ cells of each path under the target go back instead. With the 16,060 swaps
 made on run ``r20-1``'s final database, sign-off's power check alone read
 41.918 mW against 42.287 mW without them (``signoff run --only power``).
 
-The third start, at 98a481d, ran to the end of ``make -j2 signoff``, though
+The fifth start, at 5ea47c6, ran to the end of ``make -j2 signoff``, though
 its ECO stage undid every power swap::
 
   eco: power round 1, 78 cells back, worst setup -14.9 ps
@@ -238,6 +243,8 @@ group read +9.2 ps). The miss stopped ``make -j2 signoff`` before sign-off,
 since sign-off's own checks compare the abstract. The abstract was written
 again by the views stage's slow session alone, sign-off and the own checks
 were run on the build with the recipe's commands, and the miss stays open.
+``make views`` now reads the models back in a target of its own (499fa6d), so
+a miss there fails ``make views`` but no longer removes the abstract.
 Sign-off::
 
   PASS  goals        6 of 6 items passed, 0 s

@@ -20,7 +20,7 @@ clean-3   38ba395  GDS, whole sign-off       +7.2 (extracted)     0         +1.5
 eco1-dev  424d148  ECO route, not converged  ―                    ―         ―                ―         1,188 (router)     ―
 clean-5   7d00350  ECO to GDS, sign-off      +12.6 (extracted)    0         +2.5 (fast)      0         0                  9,349
 r20-1     59d8a30  GDS, whole sign-off       +8.6 (extracted)     0         +2.2 (fast)      0         0                  9,114
-clean-6   98a481d  GDS, whole sign-off       +9.5 (eco stage)     0         +3.6 (eco stage) 0         0                  ―
+clean-6   5ea47c6  GDS, whole sign-off       +9.5 (eco stage)     0         +3.6 (eco stage) 0         0                  ―
 clean-7   812289a  GDS, whole sign-off       +11.2 (extracted)    0         +2.4 (fast)      0         0                  9,210
 ========  =======  ========================  ===================  ========  ===============  ========  =================  ===============
 
@@ -39,7 +39,7 @@ clone that rebuilt release 1.0 and stopped in the ECO's route, and run
 SIGNOFF PASS; row ``clean-5`` gives release 1.1's figures, and release 1.0's
 in that run equal row ``clean-3``),
 ``release-2.0.rst`` (release 2.0: run ``r20-1`` in the main checkout,
-run ``clean-6``, a fresh clone started three times, and run ``clean-7``, the
+run ``clean-6``, a fresh clone started five times, and run ``clean-7``, the
 fresh clone whose build is release 2.0; row ``clean-6`` gives the ECO
 stage's figures, since its sign-off was stopped before its report),
 ``signoff.csv`` (sign-off's own record of its runs).
