@@ -315,7 +315,10 @@ function or a target, and minor ones break a corner case or a flow step.
        endpoint still under 2 ps of hold one threshold voltage slower
        where its outputs keep 30 ps of setup.
      - Sign-off hold in mode ``shift`` at both corners; hold slack of the
-       links by class at the tree stage (``5_cts_scan_links.rpt``)
+       links by class at the tree stage (``5_cts_scan_links.rpt``). In run
+       ``clean-7`` two scan inputs read -3.8 ps on the extracted routed
+       design, the ECO stage's clock buffer swaps mended them, and sign-off
+       read +2.4 ps at a scan input at the fast corner.
    * - R30
      - The walk's hop length on release 1.0's placement is 36.9 mm against
        17.7 mm for the placement order, 2.08 times, over the target of 1.3.
@@ -334,7 +337,8 @@ function or a target, and minor ones break a corner case or a flow step.
      - Serious
      - None needed. A group is placed only where both of its rows are clear
        of the halos and taps within 3.2 um of the point, which leaves 52
-       groups on this floorplan (73 um2). The area is a goal of sign-off.
+       groups on this floorplan (73 um2). The area is a goal of sign-off;
+       run ``clean-7`` read 9,210 um2.
      - ``scripts/check_spares.py``; goal ``cell_area_um2``
    * - R32
      - Spare cells have their inputs tied and their outputs open, against

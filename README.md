@@ -153,11 +153,11 @@ sign-off and is not part of this repository. The ASAP7 kit is read from
 | `make scan` | a pattern shifted through every scan chain of the netlist with its clock tree, where the chains are stitched |
 | `make reset_check` | the four-state reset simulation of the RTL in Icarus |
 | `make cts`, `make route` | the clock tree with the scan chains stitched in its order, and routing, with repair at global route |
-| `make eco` | setup, hold and slew repair by threshold-voltage swaps of one size, clock buffers included, then a slower launching register where hold is still short, all made on the routed database from its extracted parasitics |
+| `make eco` | setup, hold and slew repair by threshold-voltage swaps of one size, clock buffers included, power recovery by a slower threshold voltage where setup is to spare, then a slower launching register where hold is still short, all made on the routed database from its extracted parasitics |
 | `make final` | the final database, netlist and SPEF, the GDS and its stack check |
 | `make views` | the hand-off views in `build/isu/views`: abstract LEF with the keep-out open on M1..M4, late and early Liberty timing models for the slow and the fast corner, the clock arrivals the port budgets count from, netlist, SPEF, SDC of each mode, GDS and the stack script; the abstract is checked against the routed database, and the models are read back under a top level (`tests/cases/isu_top.v`) and compared with the flat block's own timing |
 | `make endpoints` | the ten worst setup (slow) and hold (fast) endpoints of the final design in modes `func` and `shift`, and the hold buffers by the class of pin they delay |
-| `make signoff` | the views, then the whole sign-off of the final design beside the project's own checks on it: outline, utilization, keep-out, pins, macros, layers, Vt mix and chains, M6 and M7 track share, stack, cell count, scan shift through every chain of the final netlist, the four-state reset check of the RTL, chain balance, starts, ends and hop length, hold cells by class, spare cells, and the abstract and macro places against release 1.1's (`tests/cases/release_1_1_abstract.json`); a release target listed in `signoff/own_pending` with its figure and cause is reported and does not fail the target |
+| `make signoff` | the views (without their read-back), then the whole sign-off of the final design beside the project's own checks on it: outline, utilization, keep-out, pins, macros, layers, Vt mix and chains, M6 and M7 track share, stack, cell count, scan shift through every chain of the final netlist, the four-state reset check of the RTL, chain balance, starts, ends and hop length, hold cells by class, spare cells, and the abstract and macro places against release 1.1's (`tests/cases/release_1_1_abstract.json`); a release target listed in `signoff/own_pending` with its figure and cause is reported and does not fail the target |
 
 The seven-layer platform is derived from the installed kit, not copied:
 `make platform`, or `FLOW_HOME=... python3 scripts/make_platform.py --out DIR`
