@@ -5,8 +5,13 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 NUM_CORES ?= 12
-DESIGN_JSON ?= design.json
 RUN ?= isu
+
+# Release 2.1 is release 2.0's RTL and testbench (rtl/, tb/) with the patches of eco/2.1, which make applies
+# to copies in build/src; the flow and sign-off read the copies (eco/2.1/isu.json)
+DESIGN_JSON ?= eco/2.1/isu.json
+SOURCE = build/src
+PATCHES = eco/2.1
 
 BUILD = build/$(RUN)
 OPENROAD_PYTHON = openroad -no_splash -no_init -python
@@ -14,7 +19,8 @@ PLATFORM_DIR = build/platform/asap7_m7
 
 design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))')
 config_value = $(shell sed -n 's/^export $(1) *?*= *//p' flow/config.mk)
-RTL_FILES = $(wildcard $(call design_field,files))
+RTL_FILES = $(patsubst rtl/%,$(SOURCE)/rtl/%,$(wildcard rtl/*.sv))
+TB_FILES = $(patsubst tb/%,$(SOURCE)/tb/%,$(wildcard tb/*.sv))
 RTL_INCLUDES = $(call design_field,inc)
 
 # DFFHQx4 has no scan twin; the platform overwrites DONT_USE_CELLS, so it goes on the command line
@@ -39,12 +45,14 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ORFS = $(call orfs,$(BUILD),$(RTL_FILES))
 
-.PHONY: platform synth floorplan pdn place cts route eco final views endpoints check scan signoff sram_views clean model bench test
+.PHONY: source platform synth floorplan pdn place cts route eco final views endpoints check scan signoff sram_views clean model bench test
 
 # stage inputs are compared by content, so a fresh checkout redoes only the stages whose inputs changed
 STAMPS = $(BUILD)/stamps
 PLATFORM_INPUTS = scripts/make_platform.py
-SYNTH_INPUTS = scripts/make_platform.py flow/config.mk $(DESIGN_JSON) $(RTL_FILES) scripts/report_synth.py
+SOURCE_RTL_INPUTS = $(wildcard rtl/*.sv) $(PATCHES)/rtl.patch
+SOURCE_TB_INPUTS = $(wildcard tb/*.sv) $(PATCHES)/tb.patch
+SYNTH_INPUTS = scripts/make_platform.py flow/config.mk $(DESIGN_JSON) $(SOURCE_RTL_INPUTS) scripts/report_synth.py
 FLOORPLAN_INPUTS = constraints/isu.sdc flow/open.tcl flow/pins.tcl flow/floorplan.tcl $(wildcard flow/flop_swap.tcl)
 PDN_INPUTS = flow/open.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/open.tcl flow/place.tcl flow/spares.tcl flow/released_pins.tcl
@@ -55,6 +63,27 @@ ECO_INPUTS = flow/open.tcl flow/eco.tcl flow/hold_swap.tcl scripts/apply_swaps.p
 FINAL_INPUTS = flow/open.tcl flow/finish.tcl scripts/clock_report.tcl scripts/check_stack.py constraints/isu.sdc
 STAGES = PLATFORM SYNTH FLOORPLAN PDN PLACE REPORT CTS ROUTE ECO FINAL
 $(foreach stage,$(STAGES),$(shell $(PYTHON) scripts/stamp.py $(STAMPS)/$(stage).sha $($(stage)_INPUTS)))
+$(foreach copy,RTL TB,$(shell $(PYTHON) scripts/stamp.py $(SOURCE)/stamps/$(copy).sha $(SOURCE_$(copy)_INPUTS)))
+
+# the patched copies, each remade from the released files and its patch
+source: $(SOURCE)/rtl/patched $(SOURCE)/tb/patched
+
+define patched_copy
+	rm -rf $(SOURCE)/$(1)
+	mkdir -p $(SOURCE)
+	cp -r $(1) $(SOURCE)/
+	patch -d $(SOURCE) -p1 --no-backup-if-mismatch < $(PATCHES)/$(1).patch
+	touch $(SOURCE)/$(1)/patched
+endef
+
+$(SOURCE)/rtl/patched: $(SOURCE)/stamps/RTL.sha
+	$(call patched_copy,rtl)
+
+$(SOURCE)/tb/patched: $(SOURCE)/stamps/TB.sha
+	$(call patched_copy,tb)
+
+$(RTL_FILES): $(SOURCE)/rtl/patched
+$(TB_FILES): $(SOURCE)/tb/patched
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -63,7 +92,7 @@ $(PLATFORM_DIR)/config.mk: $(STAMPS)/PLATFORM.sha
 
 synth: $(BUILD)/1_synth.odb
 
-$(BUILD)/1_synth.odb: $(PLATFORM_DIR)/config.mk $(STAMPS)/SYNTH.sha
+$(BUILD)/1_synth.odb: $(PLATFORM_DIR)/config.mk $(SOURCE)/rtl/patched $(STAMPS)/SYNTH.sha
 	rm -f $(BUILD)/1_*
 	$(ORFS) synth
 	cp $(BUILD)/1_2_yosys.v $(BUILD)/1_synth.v
@@ -222,13 +251,13 @@ own_checks = \
 
 build/signoff/$(RUN).pass: $(BUILD)/6_final.gds $(BUILD)/views/isu.lef $(ENDPOINT_REPORTS) $(SIGNOFF_INPUTS) signoff/isu.toml \
 		signoff/own_pending $(DESIGN_JSON) \
-		$(RTL_FILES) $(wildcard tb/*.sv)
+		$(SOURCE)/rtl/patched $(SOURCE)/tb/patched
 	rm -f $@
 	status=0; \
 	mkdir -p build/signoff; \
 	signoff run signoff/isu.toml -D run=$(RUN) --record --out build/signoff/$(RUN) > build/signoff/$(RUN).log 2>&1 & \
 	whole=$$!; \
-	$(call own_checks,$(BUILD),rtl); \
+	$(call own_checks,$(BUILD),$(SOURCE)/rtl); \
 	wait $$whole || status=1; \
 	grep -v '^        note' build/signoff/$(RUN).log; \
 	if [ $$status -eq 0 ]; then touch $@; fi; \
@@ -246,13 +275,13 @@ $(SRAM_VIEWS) &: scripts/sram_views.py
 model:
 	$(PYTHON) model/isu_model.py
 
-bench: $(SRAM_VIEWS)
+bench: $(SRAM_VIEWS) $(SOURCE)/rtl/patched $(SOURCE)/tb/patched
 	signoff run signoff/isu.toml --only lock,design,bench --out build/signoff/bench
 
-test: $(SRAM_VIEWS)
+test: $(SRAM_VIEWS) $(SOURCE)/rtl/patched $(SOURCE)/tb/patched
 	signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # four-state reset check of the control outputs
 .PHONY: reset_check
-reset_check:
-	$(PYTHON) scripts/reset_check.py
+reset_check: $(SOURCE)/rtl/patched
+	$(PYTHON) scripts/reset_check.py --rtl $(SOURCE)/rtl

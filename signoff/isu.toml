@@ -1,5 +1,6 @@
 include = "signoff/isu.limits.toml"
-design = "design.json"
+# release 2.1: release 2.0's RTL and testbench with the patches of eco/2.1, in the copies that make builds
+design = "eco/2.1/isu.json"
 patience = 4
 
 # flow run folder under build/
@@ -75,7 +76,7 @@ reason = "the held packet stays unchanged while the request is high, and the mai
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_main.answer_error", "u_ring_node.u_main.answer_data"]
-reason = "the answer is loaded before the acknowledge rises and held while it is high, and the ring side takes it only on the synchronized acknowledge"
+reason = "the answer loads on the clk edge at which the acknowledge rises and is held while the acknowledge is high; the ring side takes it only on the second stage of the acknowledge synchronizer, at least two ring_clk edges later, and the answer's path is bounded to 1111 ps"
 
 # ring clock uncertainty, as the main clock's
 [[timing.clock]]
