@@ -14,16 +14,16 @@ isu,bench_pipe1_port_occupancy_pct,94
 isu,bench_pipe1_stall_cycles,0
 isu,bench_tuples_per_1000_cycles,1749
 isu,bench_wakeup_cycles,5
-isu,cell_area_um2,9210.23
+isu,cell_area_um2,9117.02
 isu,core_area_um2,29997.5
 isu,die_area_um2,30753.6
 isu,excepted_endpoints,1916
 isu,exceptions,10
-isu,hold_slack_ns,0.002375
+isu,hold_slack_ns,0.006185
 isu,max_delays_ns,1.611
 isu,period_ns,1.111
-isu,power_mw,41.7778
-isu,setup_slack_ns,0.011183
-isu,synth_cells,60007
+isu,power_mw,41.6492
+isu,setup_slack_ns,0.010546
+isu,synth_cells,59764
 isu,timed_endpoints,50174
-isu,wire_length_um,470057
+isu,wire_length_um,461260
