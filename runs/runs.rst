@@ -22,6 +22,7 @@ clean-5   7d00350  ECO to GDS, sign-off      +12.6 (extracted)    0         +2.5
 r20-1     59d8a30  GDS, whole sign-off       +8.6 (extracted)     0         +2.2 (fast)      0         0                  9,114
 clean-6   5ea47c6  GDS, whole sign-off       +9.5 (eco stage)     0         +3.6 (eco stage) 0         0                  ―
 clean-7   812289a  GDS, whole sign-off       +11.2 (extracted)    0         +2.4 (fast)      0         0                  9,210
+clean-8   ee37c2c  GDS, whole sign-off       +10.5 (extracted)    0         +6.2 (fast)      0         0                  9,117
 ========  =======  ========================  ===================  ========  ===============  ========  =================  ===============
 
 Records: ``sizing.rst`` (warps against cell count), ``place-1.rst`` (first
@@ -42,4 +43,7 @@ in that run equal row ``clean-3``),
 run ``clean-6``, a fresh clone started five times, and run ``clean-7``, the
 fresh clone whose build is release 2.0; row ``clean-6`` gives the ECO
 stage's figures, since its sign-off was stopped before its report),
+``release-2.1.rst`` (release 2.1: the bench before and after the change to
+the pipe flags, and run ``clean-8``, the fresh clone whose build is release
+2.1),
 ``signoff.csv`` (sign-off's own record of its runs).
