@@ -423,33 +423,36 @@ M7 straps that cross it. The stack has no layer above M7, and a chip grid that
 reaches the straps only at the block's north and south edges is not the case
 that the block was analysed for.
 
-Power was taken by sign-off on the final netlist of run ``clean-3`` with extracted
-parasitics, in mode ``func`` at the typical corner (TT, 0.70 V, 25 C). The
-activity comes from the testbench's workload run (``+test=workload``), which
-keeps 56 warps active on the benchmark mix (Humanes-ISU floorplan and
-clocking, Throughput budget) with ``clk`` at 900 MHz. The window over which it
-was averaged is the whole run, 31.6 us. The SRAM
-views carry no power, so each macro counts at the specification's estimate,
-and every figure below is an estimate.
+Power was taken by sign-off on the final netlist of run ``clean-8`` (release
+2.1) with extracted parasitics, in mode ``func`` at the typical corner (TT,
+0.70 V, 25 C). The activity comes from the testbench's workload run
+(``+test=workload``), which keeps 56 warps active on the benchmark mix
+(Humanes-ISU floorplan and clocking, Throughput budget) with ``clk`` at
+900 MHz. The window over which it was averaged is the whole run, 31.9 us. The
+SRAM views carry no power, so each macro counts at the specification's
+estimate, and every figure below is an estimate.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Item, run ``clean-3``
+   * - Item, run ``clean-8``
      - Figure
    * - power, workload run
-     - 42.3 mW (estimate)
-   * - of which the SRAMs, at the specification's estimates
-     - 23.2 mW (estimate)
+     - 41.65 mW (estimate)
+   * - of which the SRAMs, sign-off's macro group (the specification's
+       estimates add up to 22.2 mW)
+     - 22.88 mW (estimate)
+   * - of which the logic: clock network, registers, combinational
+     - 6.62, 7.17 and 4.98 mW (estimate)
    * - current per rail at 0.70 V
-     - 60.4 mA (estimate)
+     - 59.5 mA (estimate)
    * - mean current per feed point
-     - 1.44 mA (estimate)
+     - 1.42 mA (estimate)
    * - static drop, VDD
-     - 1.48%, 10.4 mV (estimate)
+     - 1.73%, 12.1 mV (estimate)
    * - static drop, VSS
-     - 1.37%, 9.6 mV (estimate)
+     - 1.32%, 9.2 mV (estimate)
    * - block's limit per rail, the specification's
      - 3%, 21 mV
 
@@ -677,7 +680,7 @@ Release 2.0 is release 1.1's function rebuilt from the RTL by the flow, with
 the scan chains stitched in the order of the clock tree, spare cells for
 metal-only changes, hold repair that treats the scan inputs apart, and power
 recovery by threshold voltage (Humanes-ISU floorplan and clocking, Scan and
-Spare cells). Its figures come from run ``clean-6``, a fresh clone built by
+Spare cells). Its figures come from run ``clean-7``, a fresh clone built by
 ``make -j2 signoff`` (run record Release 2.0), and its views are written by
 ``make views`` into ``build/isu/views`` under the same names as before.
 
@@ -779,6 +782,43 @@ is open. A metal-only change to the block uses them as follows:
   ``keep = ["base_layers"]`` shows that no cell moved and no base layer
   changed. The block's timing model, SPEF and abstract are written again
   after the change.
+
+Release 2.1
+-----------
+
+Release 2.1 changes one behaviour at the ports: ``pipeN_first``,
+``pipeN_last`` and ``pipeN_constant`` are 0 in every cycle in which
+``pipeN_valid`` is low, in reset and out of it, since each flag is gated by
+the synchronized reset as valid is. In release 2.0 they kept the port
+register's word in the cycle sampled at edge a + 2 of a main reset, after
+valid had fallen. A pipe that reads the flags only with valid sees no change.
+The block was built anew by release 2.0's flow (run ``clean-8``, run record
+Release 2.1), so the chip takes the new netlist, SPEF, timing models and
+chain file of the whole block; the abstract keeps every pin, the outline,
+the keep-out and the macro places (``scripts/compare_abstract.py`` against
+release 1.1's digest).
+
+* Clock arrivals that the port budgets count from
+  (``isu_<corner>_arrival.tcl``), early and late, in ps:
+
+  ========  ======  =============  =============
+  Clock     Corner  Release 2.0    Release 2.1
+  ========  ======  =============  =============
+  clk       slow    319.4, 375.0   307.4, 359.6
+  clk       fast    197.9, 229.7   191.2, 223.3
+  ring_clk  slow    70.6, 82.6     56.1, 67.5
+  ring_clk  fast    43.1, 50.1     34.5, 41.0
+  ========  ======  =============  =============
+
+* The flat block's slack at its ports against the budgets stays positive
+  everywhere. The smallest are pipe 1 input setup at the slow corner,
+  13.6 ps, and scan input hold, 6.3 ps (slow) and 7.3 ps (fast).
+* The models read back within +8.1 and -2.7 ps (slow) and +2.6 and -2.5 ps
+  (fast) of the flat block; the largest is the launch inputs' hold.
+* Hold at sign-off has 6.2 ps of margin at the fast corner; power is
+  41.65 mW (estimate), split under Power.
+* The chains keep their lengths (1,649, 1,648 and 143 flops) but are in a new
+  order, so patterns for release 2.0 do not apply.
 
 
 * Hold at sign-off has 1.5 ps of margin at the fast corner in release 1.0

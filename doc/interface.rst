@@ -628,9 +628,9 @@ Concurrent requests
    * - A ring access to the main domain while it is in reset
      - The packet is served with error set and data 0. A write has no effect.
    * - A main reset that starts during a ring access
-     - An access made before the domain entered reset is answered normally,
-       and the reset then clears its effect. An access that reaches the
-       domain in reset is answered as above.
+     - An access made at edge a + 1 or earlier is answered normally, and the
+       reset then clears its effect. A later one is answered with error set
+       and data 0.
    * - A ring reset during an access
      - The held packet is dropped and nothing is forwarded. The main domain
        makes the access once if the request had crossed before the reset, and

@@ -285,22 +285,26 @@ points, gave about 5.5 mV in the M5 to M7 mesh under uniform load and about
 1.5 mV from M5 to the cell rails, which left about two thirds of the limit for
 hot spots around the macros (estimate).
 
-Power and drop were taken by sign-off on the final netlist of run ``clean-3`` with
-extracted parasitics, in mode ``func`` at the typical corner (TT, 0.70 V,
-25 C), with the activity of the testbench's workload run. Each SRAM counts at
-the specification's estimate, so the total, the currents and the drops are
-estimates.
+Power and drop were taken by sign-off on the final netlist of run ``clean-8``
+(release 2.1) with extracted parasitics, in mode ``func`` at the typical
+corner (TT, 0.70 V, 25 C), with the activity of the testbench's workload run.
+Each SRAM counts at the specification's estimate, so the total, the currents
+and the drops are estimates. The split is sign-off's own, by group.
 
 ===========================================  ==================================
-Item, run ``clean-3``                        Figure
+Item, run ``clean-8``                        Figure
 ===========================================  ==================================
-SRAM power, specification's estimates        23.2 mW (estimate)
-logic power, total less the SRAMs            19.1 mW
-total power                                  42.3 mW (estimate)
-current per rail at 0.70 V                   60.4 mA (estimate)
-mean current per feed point                  1.44 mA (estimate)
-static drop, VDD                             1.48%, 10.4 mV (estimate)
-static drop, VSS                             1.37%, 9.6 mV (estimate)
+clock network                                6.62 mW (estimate)
+registers                                    7.17 mW (estimate)
+combinational logic                          4.98 mW (estimate)
+SRAMs (the specification's estimates,        22.88 mW (estimate)
+4 x 3.0, 4 x 1.5 and 7 x 0.6 mW = 22.2 mW,
+and the power at their pins)
+total power                                  41.65 mW (estimate)
+current per rail at 0.70 V                   59.5 mA (estimate)
+mean current per feed point                  1.42 mA (estimate)
+static drop, VDD                             1.73%, 12.1 mV (estimate)
+static drop, VSS                             1.32%, 9.2 mV (estimate)
 ===========================================  ==================================
 
 The kit's SRAM Liberty views carry placeholder internal power from their

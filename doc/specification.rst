@@ -105,7 +105,7 @@ From              To               When
 ``STAGED``        ``BRANCH_WAIT``  grant of a clause with branch and not end
 ``STAGED``        ``DRAIN``        grant of a clause with end
 ``BRANCH_WAIT``   ``FETCH``        a branch result for the warp is accepted
-``DRAIN``         ``FREE``         the retire transfer completes
+``DRAIN``         ``FREE``         the edge after the retire transfer
 ================  ===============  =============================================
 
 A clause with both branch and end is treated as an end clause, and a branch
@@ -135,9 +135,10 @@ Launch and retire
 
 A launch is accepted into a holding register. It is written to the lowest
 free warp below the configured ``WARP_LIMIT``, with all three context words
-written in one cycle. The free warp is picked a cycle ahead of the write, so a
-warp freed in that cycle is passed over once. ``WARP_LIMIT`` is checked at the
-write. The warp is bound to the pipe that has fewer resident
+written in one cycle. A launch taken at edge n is written at edge n + 1 at the
+earliest. The write at edge m takes the lowest warp below the limit that was
+``FREE`` after edge m − 2, so a warp whose retire transfer is at edge m − 2 or
+m − 1 is passed over once. ``WARP_LIMIT`` is checked at the write. The warp is bound to the pipe that has fewer resident
 warps, pipe 0 on a tie. Every clause of the warp is staged and issued on that
 pipe, in program order. ``launch_ready`` is low while the holding register is
 full, so a launch with no free warp waits until a warp retires or the limit is
@@ -147,7 +148,8 @@ A warp in ``DRAIN`` is retired once no slot of it is pending and the last word
 of its end clause has left the pipe port. Of several such warps the lowest is
 retired first, picked a cycle ahead, and a warp becomes eligible one cycle
 after the transfer of its last word. Its launch tag is read from the context and offered on the
-retire port, and the warp becomes ``FREE`` when the transfer completes.
+retire port, and the warp becomes ``FREE`` at the edge after the retire
+transfer.
 
 Context
 -------
@@ -366,7 +368,7 @@ Address  Name                Type  Reset       Meaning
 0x14     ``MISSES``          RO    0           lookups that missed
 0x15     ``STRAY_RETURNS``   RO    0           returns for a slot that was not pending
 0x16     ``STRAY_BRANCHES``  RO    0           branch results for a warp not waiting for one
-0x17     ``LAUNCHES``        RO    0           warps launched
+0x17     ``LAUNCHES``        RO    0           launches written to a warp
 0x18     ``RETIRES``         RO    0           warps retired
 0x19     ``CYCLES``          RO    0           clk cycles since reset or clear
 0x1A     ``PIPE0_STALLS``    RO    0           clk cycles in which ``pipe0_valid`` is high and ``pipe0_ready`` low (release 1.1)
@@ -400,8 +402,10 @@ register address and 32 bits of data.
   field unchanged. While it holds a packet the node sends nothing.
 
 The access crosses by a four-phase handshake of levels. The ring side loads
-the held packet and raises a request level. The main side sees the request
-through a two-flop synchronizer, makes the access on its rising edge, loads
+the held packet and raises a request level at the second ``ring_clk`` edge
+after the edge that takes the packet from ``ring_in``. The main side sees the
+request through a two-flop synchronizer, makes the access at the third ``clk``
+edge after the request rises, loads
 the answer (data and error) into a held register, and raises an acknowledge
 level, which returns through another two-flop synchronizer. The ring side
 then forwards the answered packet and lowers the request, and the main side
